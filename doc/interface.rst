@@ -75,7 +75,8 @@ Beams
 -----
 
 Beam ``k`` (0 to 3) is the sum over the four antennas of ``w[k][a] * m[a]``,
-with ``w[k][a] = (wr, wi)`` from register ``WEIGHT`` and the complex product
+with ``w[k][a] = (wr, wi)`` from register ``WEIGHT``, both 8-bit two's
+complement, and the complex product
 ``I = wr * mr - wi * mi`` and ``Q = wr * mi + wi * mr``. Each sum is shifted
 right arithmetically by ``BEAM_SHIFT`` of the beam with rounding,
 ``r = (sum + h) >>> shift`` with ``h = 2**(shift - 1)`` for a shift above 0
@@ -110,7 +111,17 @@ both LFSRs take their ``INIT`` values and their reload counters become 0,
 every delay line entry becomes +1, and the integrators and sample count become
 0. Writing ``ENABLE`` = 0 stops the channel at the next epoch, after that
 epoch's dump. A channel that is not running makes its dumps like any other,
-with zero integrations and a sample count of 0.
+with zero integrations and a sample count of 0, and its phase dumps repeat the
+phases at which it stopped (0 after a reset). ``ARMED`` reads 1 from the write
+of ``ENABLE`` = 1 until the channel starts, and ``RUNNING`` reads 1 from the
+start until the epoch at which it stops.
+
+Steps 3 to 5 below happen in every slot of a running channel, whether its
+sample is valid or not, so the NCOs and the code keep time through gaps in the
+beam bus. Change ``CODE_LENGTH``, the LFSR lengths and ``SEC_CONFIG`` only while
+the channel is stopped: a change while it runs takes effect at once, and a
+length below the present count is reached only after the count wraps (at
+``2**14`` for chips, ``2**8`` for ``j``).
 
 In each slot of a running channel, in this order:
 
@@ -137,7 +148,7 @@ In each slot of a running channel, in this order:
 5. If the addition of step 3 carried out of bit 31, the code advances one chip.
    If ``c + 1`` equals ``CODE_LENGTH``, then ``c`` becomes 0, both LFSRs take
    their ``INIT`` values, both reload counters become 0, and ``j`` advances
-   (to 0 after ``SEC_LENGTH - 1``). Otherwise ``c`` becomes ``c + 1``, and for
+   (to 0 when ``j`` equals ``SEC_LENGTH - 1``). Otherwise ``c`` becomes ``c + 1``, and for
    each LFSR, if its reload counter plus 1 equals its ``LENGTH`` it takes its
    ``INIT`` value and its counter becomes 0, else it steps and its counter adds 1.
 
