@@ -10,13 +10,13 @@ each, so channel ``g = 6 * p + c`` is channel ``c`` of partition ``p``.
 Clocks
 ------
 
-============== ============= ========== ==========================================
-Clock          Pin           Frequency  Use
-============== ============= ========== ==========================================
-``clk_core``   ``clk_core``  152 MHz    all logic except the two domains below
-``clk_sample`` ``sample_clk`` 76 MHz    sample capture and the FIFO write side
-``clk_spi``    ``spi_sclk``  25 MHz max SPI shift register and its handshake side
-============== ============= ========== ==========================================
+================ ================ ============ ==========================================
+Clock            Pin              Frequency    Use
+================ ================ ============ ==========================================
+``clk_core``     ``clk_core``     152 MHz      all logic except the two domains below
+``clk_sample``   ``sample_clk``   76 MHz       sample capture and the FIFO write side
+``clk_spi``      ``spi_sclk``     25 MHz max   SPI shift register and its handshake side
+================ ================ ============ ==========================================
 
 The three clocks are asynchronous to each other. The sample clock is
 frequency-locked to the core clock at exactly half its frequency, with an
@@ -26,23 +26,23 @@ register, at 25 MHz.
 Chip pins
 ---------
 
-=================== ===== =========================================================
-Pin                 Dir   Function
-=================== ===== =========================================================
-``sample_clk``      in    forwarded sample clock, data valid 1.0 to 6.0 ns after its
-                          rising edge
-``sample_data[23:0]`` in  two samples per antenna each sample clock (see below)
-``clk_core``        in    core clock, shift clock in test mode
-``rst_n``           in    chip reset, active low
-``spi_sclk``        in    SPI clock, mode 0
-``spi_cs_n``        in    SPI chip select, active low
-``spi_mosi``        in    SPI data in, sampled on rising ``spi_sclk``
-``spi_miso``        out   SPI data out; ``scan_out[2]`` in test mode
-``irq``             out   epoch interrupt, 8 core cycles high; ``scan_out[0]`` in test mode
-``epoch``           out   epoch marker, 8 core cycles high; ``scan_out[1]`` in test mode
-``scan_en``         in    scan enable, 0 in functional mode
-``test_mode``       in    1 selects scan test, 0 in functional mode
-=================== ===== =========================================================
+======================= ===== ===========================================================
+Pin                     Dir   Function
+======================= ===== ===========================================================
+``sample_clk``          in    forwarded sample clock, data valid 1.0 to 6.0 ns after its
+                              rising edge
+``sample_data[23:0]``   in    two samples per antenna each sample clock (see below)
+``clk_core``            in    core clock, shift clock in test mode
+``rst_n``               in    chip reset, active low
+``spi_sclk``            in    SPI clock, mode 0
+``spi_cs_n``            in    SPI chip select, active low
+``spi_mosi``            in    SPI data in, sampled on rising ``spi_sclk``
+``spi_miso``            out   SPI data out; ``scan_out[2]`` in test mode
+``irq``                 out   epoch interrupt, 8 core cycles high; ``scan_out[0]`` in test mode
+``epoch``               out   epoch marker, 8 core cycles high; ``scan_out[1]`` in test mode
+``scan_en``             in    scan enable, 0 in functional mode
+``test_mode``           in    1 selects scan test, 0 in functional mode
+======================= ===== ===========================================================
 
 In test mode ``sample_data[2:0]`` are the scan inputs ``scan_in[2:0]``.
 
@@ -59,14 +59,14 @@ on, two for each captured word, starting with the first word read after the
 front end leaves reset. The mixer shifts the band by a quarter of the sample
 rate. Sample ``x`` of an antenna becomes the complex value ``m``:
 
-========= ============
-``n mod 4`` ``m``
-========= ============
-0         ``( x,  0)``
-1         ``( 0, -x)``
-2         ``(-x,  0)``
-3         ``( 0,  x)``
-========= ============
+============= ==============
+``n mod 4``   ``m``
+============= ==============
+0             ``( x,  0)``
+1             ``( 0, -x)``
+2             ``(-x,  0)``
+3             ``( 0,  x)``
+============= ==============
 
 Each part of ``m`` lies in -4 to +4, which needs four bits, so the mixer output
 is a signed 4-bit value. The value -4 gives +4 exactly.
@@ -122,6 +122,10 @@ beam bus. Change ``CODE_LENGTH``, the LFSR lengths and ``SEC_CONFIG`` only while
 the channel is stopped: a change while it runs takes effect at once, and a
 length below the present count is reached only after the count wraps (at
 ``2**14`` for chips, ``2**8`` for ``j``).
+
+The beam sample that falls in a given slot is fixed by the pipeline and is
+the same for every channel. You cannot see it from the host, because the
+sample clock's phase against the core clock is unknown.
 
 In each slot of a running channel, in this order:
 
@@ -271,37 +275,37 @@ Offset Name               Access Reset      Bits
 Channel registers
 ~~~~~~~~~~~~~~~~~
 
-========= ================= ====== =====================================================
-Register  Name              Access Bits
-========= ================= ====== =====================================================
-0x00      ``CONTROL``       RW     0 ``ENABLE``, 2:1 ``BEAM``, 3 ``CODE_MODE`` (1 memory),
-                                   4 ``BOC_ENABLE``, 5 ``SEC_ENABLE``, 6 ``SEC_SOURCE``
-                                   (1 SRAM), 8 ``ARMED`` (RO), 9 ``RUNNING`` (RO)
-0x01      ``CARRIER_FREQ``  RW     31:0 carrier phase step per slot
-0x02      ``CODE_FREQ``     RW     29:0 code phase step per slot (bits 31:30 read 0)
-0x03      ``CODE_LENGTH``   RW     13:0 primary code length in chips
-0x04      ``LFSR1_TAPS``    RW     13:0
-0x05      ``LFSR1_OUTPUT``  RW     13:0
-0x06      ``LFSR1_INIT``    RW     13:0
-0x07      ``LFSR1_LENGTH``  RW     13:0 chips between reloads of LFSR 1
-0x08      ``LFSR2_TAPS``    RW     13:0
-0x09      ``LFSR2_OUTPUT``  RW     13:0
-0x0A      ``LFSR2_INIT``    RW     13:0
-0x0B      ``LFSR2_LENGTH``  RW     13:0
-0x0C      ``MEM_BASE``      RW     12:0 chip address of chip 0 in memory mode
-0x0D      ``SEC_CODE``      RW     31:0 secondary code, chip ``j`` in bit ``j``
-0x0E      ``SEC_CONFIG``    RW     7:0 ``SEC_LENGTH`` (0 acts as 1), 28:16 ``SEC_BASE``
-0x0F      ``CODE_ADDR``     RW     7:0 SRAM word address for ``CODE_DATA``
-0x10      ``CODE_DATA``     RW     31:0 SRAM word at ``CODE_ADDR``; each access then
-                                   adds 1 to ``CODE_ADDR`` (modulo 256)
-0x20      ``VE_I``          RO     31:24 epoch, 23:0 integrator
-0x21      ``VE_Q``          RO     as above
-0x22–0x29 ``E_I`` … ``VL_Q``  RO   E, P, L and VL in that order, I before Q
-0x2A      ``SAMPLE_COUNT``  RO     31:24 epoch, 23:0 samples integrated
-0x2B      ``CARRIER_PHASE`` RO     ``phi`` at the first slot after the epoch
-0x2C      ``CODE_PHASE``    RO     ``psi`` at the first slot after the epoch
-0x2D      ``CODE_CHIP``     RO     31:24 epoch, 23:16 ``j``, 13:0 ``c``, at the same slot
-========= ================= ====== =====================================================
+========= ================== ====== =====================================================
+Register  Name               Access Bits
+========= ================== ====== =====================================================
+0x00      ``CONTROL``        RW     0 ``ENABLE``, 2:1 ``BEAM``, 3 ``CODE_MODE`` (1 memory),
+                                    4 ``BOC_ENABLE``, 5 ``SEC_ENABLE``, 6 ``SEC_SOURCE``
+                                    (1 SRAM), 8 ``ARMED`` (RO), 9 ``RUNNING`` (RO)
+0x01      ``CARRIER_FREQ``   RW     31:0 carrier phase step per slot
+0x02      ``CODE_FREQ``      RW     29:0 code phase step per slot (bits 31:30 read 0)
+0x03      ``CODE_LENGTH``    RW     13:0 primary code length in chips
+0x04      ``LFSR1_TAPS``     RW     13:0
+0x05      ``LFSR1_OUTPUT``   RW     13:0
+0x06      ``LFSR1_INIT``     RW     13:0
+0x07      ``LFSR1_LENGTH``   RW     13:0 chips between reloads of LFSR 1
+0x08      ``LFSR2_TAPS``     RW     13:0
+0x09      ``LFSR2_OUTPUT``   RW     13:0
+0x0A      ``LFSR2_INIT``     RW     13:0
+0x0B      ``LFSR2_LENGTH``   RW     13:0
+0x0C      ``MEM_BASE``       RW     12:0 chip address of chip 0 in memory mode
+0x0D      ``SEC_CODE``       RW     31:0 secondary code, chip ``j`` in bit ``j``
+0x0E      ``SEC_CONFIG``     RW     7:0 ``SEC_LENGTH`` (0 acts as 1), 28:16 ``SEC_BASE``
+0x0F      ``CODE_ADDR``      RW     7:0 SRAM word address for ``CODE_DATA``
+0x10      ``CODE_DATA``      RW     31:0 SRAM word at ``CODE_ADDR``; each access then
+                                    adds 1 to ``CODE_ADDR`` (modulo 256)
+0x20      ``VE_I``           RO     31:24 epoch, 23:0 integrator
+0x21      ``VE_Q``           RO     as above
+0x22–0x29 ``E_I`` … ``VL_Q``  RO     E, P, L and VL in that order, I before Q
+0x2A      ``SAMPLE_COUNT``   RO     31:24 epoch, 23:0 samples integrated
+0x2B      ``CARRIER_PHASE``  RO     ``phi`` at the first slot after the epoch
+0x2C      ``CODE_PHASE``     RO     ``psi`` at the first slot after the epoch
+0x2D      ``CODE_CHIP``      RO     31:24 epoch, 23:16 ``j``, 13:0 ``c``, at the same slot
+========= ================== ====== =====================================================
 
 Every channel register resets to 0. A ``CODE_LENGTH``, ``LFSR1_LENGTH`` or
 ``LFSR2_LENGTH`` of 0 never matches, so that counter never reloads.

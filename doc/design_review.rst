@@ -1,0 +1,165 @@
+Tiller-TRK design review
+========================
+
+The plan of Tiller-TRK was reviewed before design work against the requirements
+alone, by working concrete cases through it and recomputing its budgets. Each
+finding below was shown with a failing case and has been fixed in the plan, and
+the Tiller-TRK specification and interface describe the fixed design. R1 to R11
+come from the plan review and S1 to S3 from a second review of the plan. A row
+is closed when the run named in its last column passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 32 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At the end of a write frame the request toggle flips on the last edge,
+       and the host raises ``spi_cs_n`` about 20 ns later, before the core has
+       sampled the fields. A chip select that reset the whole SPI domain
+       cleared the fields and returned the toggle, which the core took as a
+       second request (a write of 0 to address 0).
+     - high
+     - ``spi_cs_n`` resets only the bit counter, shift register and command
+       decode. The request toggle, a holding register loaded at the request
+       point and the acknowledge synchronizer are reset by ``rst_n`` alone.
+     - ``test=spi``: back-to-back writes and reads with ``spi_cs_n`` raised at
+       the earliest legal time, each read back, and a frame cut short after
+       its address
+   * - R2
+     - With six channels, ``reg_addr[8:6]`` = 6 selects nothing, so the
+       request was never acknowledged. The master waited forever, later SPI
+       requests were lost and only ``rst_n`` recovered. A channel in soft
+       reset hung the bus the same way.
+     - high
+     - The common decode acknowledges each request after a fixed number of
+       cycles. A missing channel, a channel in soft reset or an SRAM in BIST
+       returns zero data and sets a sticky error bit. The soft-reset bits are
+       common registers, and the SPI read frame carries a valid bit.
+     - ``test=errors``: accesses to an absent channel, a channel in soft reset
+       and an SRAM during BIST, each followed by a normal access that must
+       succeed
+   * - R3
+     - An outline of 1310 x 946 um holds the synthesized cells and the SRAMs
+       at 63%, but scan, the clock tree and repair add 15 to 20% to the cells,
+       so the routed block ends at 69 to 71%.
+     - high
+     - The outline is planned at 1310 x 1064 um from 1.2 times the synthesized
+       area and is set again from the placed and repaired area of the trial.
+     - the floorplan check script on the routed partition, in CI and in the
+       run table (not yet run, as no partition is routed)
+   * - R4
+     - 0.466 mm² of top cells, 0.54 to 0.56 mm² after repair, filled 150 um
+       arms of 0.708 mm² to 76 to 79%, while only about 0.29 mm² of the arms
+       held logic and 150 um stretches held none.
+     - medium-high
+     - The arms are about 200 um wide, set from the trial. The beamformer
+       moves to the middle of the west column, each arm holds logic along its
+       length, and a stretch with no logic is at most 50 um wide.
+     - the floorplan check script on the placed top, for channel widths and
+       region utilization (not yet run, as the top is not placed)
+   * - R5
+     - ``rst_n`` rises while ``spi_sclk`` idles low. A release synchronizer on
+       ``clk_spi`` needed the first two rising edges of the first frame, so
+       command bits 7 and 6 were lost and the frame decoded shifted.
+     - medium
+     - The frame logic is held in reset by ``rst_n`` low or ``spi_cs_n`` high
+       and released directly by the falling edge of ``spi_cs_n``, timed as
+       recovery to the first rising edge of ``spi_sclk``. The host keeps
+       ``spi_cs_n`` high while ``rst_n`` rises.
+     - ``test=resets``: an SPI access as the first frame after ``rst_n``, and
+       after each reset at its minimum length
+   * - R6
+     - A BIST start while a channel tracks E1-B raised ``A_BIST_EN`` while a
+       code fetch held ``A_MEN`` high, which the datasheet forbids. The March
+       test then overwrote the code, and a code load during BIST was lost
+       without notice. A separate ``A_BIST_CLK`` net would also time
+       ``A_DOUT`` from a pin that has no arc to it.
+     - medium
+     - BIST starts only while every channel of the partition is in soft reset
+       and reports a refused start otherwise. The wrapper holds ``A_MEN`` and
+       ``A_BIST_MEN`` low a cycle either side of each ``A_BIST_EN`` change and
+       ties ``A_BIST_CLK`` to ``A_CLK``. The controller compares from the DOUT
+       register a cycle later, and the host reloads the codes after BIST.
+     - ``test=bist``: BIST passing, refused while a channel tracks, and
+       catching a planted SRAM fault (a fault entry of the sign-off
+       configuration), and BIST passing in gate-level simulation of the final
+       netlist
+   * - R7
+     - Reading the ten dumps and the count of one channel takes 11 frames,
+       about 28 us. A read that straddles an epoch returned ``P_I`` of one
+       epoch with ``P_Q`` of the next, and the equal sample counts could not
+       show it.
+     - medium
+     - Bits 31:24 of every dump word hold an 8-bit epoch number.
+     - ``test=tear``: a read of one channel across an epoch, in which the epoch
+       numbers show the tear
+   * - R8
+     - GPS L5 reloads XA after chip 8,189 while XB runs to 10,229, so one
+       length for both registers got 2,040 of the 10,230 chips wrong. The
+       100-chip secondary codes of E5a-Q and E5b-Q did not fit a 32-bit
+       register.
+     - medium
+     - Each LFSR has a separate reload count. In LFSR mode the secondary code
+       can come from the otherwise idle SRAM.
+     - ``test=codes``: GPS C/A, GPS L5, Galileo E5a with its secondary code,
+       and E1-B and E1-C from memory with BOC(1,1), against the reference model
+   * - R9
+     - The technology LEF makes Metal1, Metal3, Metal5 and TopMetal2
+       horizontal and Metal2, Metal4 and TopMetal1 vertical. Metal5 straps
+       over the logic ran parallel to the rails and fed none of them, and
+       Metal4 pins could not sit on the east edge of the partition.
+     - medium
+     - The rails are fed by stacked vias from TopMetal1 straps, Metal5 straps
+       sit only over the SRAMs, and pins are on Metal3 with Metal5 as a second
+       layer.
+     - the layer checks of the floorplan check script, and the grid and IR
+       checks of the first full sign-off run (neither run yet)
+   * - R10
+     - ``A_ADDR`` needs 0.89 ns of hold at slow, and a register beside the SRAM
+       gives 0.37 ns clock to Q, so about 264 pins failed by 0.57 ns at slow
+       and 0.25 ns at fast.
+     - medium
+     - The SRAM clock pins are clocked about 0.6 ns ahead of their registers
+       by a separate branch of the clock tree, which also helps the read path.
+       Delay cells cover what remains.
+     - hold slack on the SRAM pins at slow and fast in the timing of the
+       routed partition, recorded in the run table
+   * - R11
+     - With 30% of the period (1.97 ns) left for skew at the partition
+       boundary, a partition tree 0.8 ns late failed hold by about 0.3 ns on
+       about 83 inbound ports of each partition, whose shortest path is one
+       clock to Q and about 20 um of wire.
+     - medium
+     - Each side of the boundary takes at most 40% of the period, the trees
+       are balanced to within 0.2 ns at the port registers, and the shortest
+       boundary path covers that skew, the hold time and 50 ps.
+     - the flat timing script, setup and hold at slow and fast across the
+       boundary (not built yet)
+   * - S1
+     - The mixer negates the sample in two of its four phases, and the
+       negation of -4 is +4, which a 3-bit output cannot hold.
+     - medium
+     - Samples are two's complement, and the mixer output is a signed 4-bit
+       value.
+     - ``test=frontend``: a sample of -4 in each of the four phases
+   * - S2
+     - Nothing kept the fill of the final GDS out of the monitor keep-out, so
+       the fill script of the PDK would fill it like any empty area.
+     - medium
+     - No-fill shapes are drawn over the keep-out on every filled layer before
+       fill, and the final GDS is checked for fill there.
+     - the fill check of the final GDS (not built yet, because the GDS stage
+       comes later)
+   * - S3
+     - Internally generated resets (synchronizer outputs, soft-reset bits and
+       the ``spi_cs_n`` frame reset) stay active during shift, so a pattern
+       passing through their flops can clear the chains.
+     - high
+     - In test mode every asynchronous reset comes straight from ``rst_n``.
+     - the scan shift simulation through every chain with ``spi_cs_n`` high
+       (not built yet)

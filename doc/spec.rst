@@ -1,0 +1,828 @@
+Tiller-TRK specification
+========================
+
+Tiller-TRK is a 24-channel GNSS correlator chip in IHP SG13G2. It takes one
+band from four antenna elements at 152 MS/s, forms four beams and tracks 24
+signals with five complex correlators each, at a core clock of 152 MHz. The
+chip has a pad ring, a top level with the front end, the beamformer and the
+SPI slave, and four copies of one hardened partition of six channels.
+
+What you see at the pins and registers, slot by slot, is given in the
+Tiller-TRK interface, which is part of this specification. This document gives
+the structure behind it. A figure marked planned is an estimate made before the
+first layout, and it is replaced by the measured figure once a run gives one.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 34 18 20
+
+   * - Level
+     - Module
+     - Instances
+     - Cells (planned)
+     - Memories
+   * - top
+     - ``tiller_trk``
+     - the chip, with its pad ring
+     - 26,000 outside the partitions
+     - none
+   * - partition
+     - ``trk_partition``
+     - ``u_part_nw``, ``u_part_ne``, ``u_part_sw`` and ``u_part_se``
+       (partition index 0 to 3), direct children of ``tiller_trk``
+     - 27,000 each
+     - six ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+
+The partition parameter ``N_CHANNELS`` is 6, and any value from 3 to 7 is
+accepted after trial synthesis. Inside a partition, channel ``c`` is
+``g_chan[c].u_chan`` and its SRAM wrapper ``g_chan[c].u_sram``, whose macro
+instance is ``u_macro``. The register decode is ``u_regs`` and the memory BIST
+controller ``u_bist``. All units and macros are at full size from the first
+synthesis. Each level has a sign-off configuration
+(``signoff/tiller_trk.toml`` and ``signoff/trk_partition.toml``), which
+includes the locked limits of that level.
+
+Clock muxes, clock gates, synchronizers, pads and SRAMs stand behind wrapper
+modules, so that synthesis keeps them and the rest of the RTL holds no kit
+cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Wrapper
+     - Function
+     - Used for
+   * - ``trk_sync_bit``
+     - two-flop synchronizer (``sync_meta``, ``sync_q``)
+     - single-bit crossings
+   * - ``trk_reset_sync``
+     - asynchronous assertion, release after two clock edges, bypassed when
+       ``test_mode`` is 1
+     - chip reset in ``clk_core`` and ``clk_sample``
+   * - ``trk_reset_gate``
+     - combines ``rst_n`` with a soft-reset register bit, bypassed when
+       ``test_mode`` is 1, built from kit cells
+     - ``FE_RESET`` and ``CHANNEL_RESET``
+   * - ``trk_clock_gate``
+     - latch clock gate ``sg13g2_slgcp_1`` with a test enable
+     - channel datapath and dump registers
+   * - ``trk_clock_mux``
+     - ``sg13g2_mux2_2`` on a clock net
+     - sample and SPI clock roots in test mode
+   * - ``trk_sram``
+     - the 256 x 32 SRAM with its functional and BIST ports
+     - one per channel
+
+Clocks and modes
+----------------
+
+The chip has three clocks, asynchronous to each other, and two modes. The pins
+and frequencies are listed in the Tiller-TRK interface, section Clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 25 35
+
+   * - Clock (SDC name)
+     - ``func`` period
+     - ``shift`` period
+     - Contents
+   * - ``clk_core``
+     - 6.578 ns
+     - 40 ns
+     - everything but the two domains below
+   * - ``clk_sample``
+     - 13.157 ns
+     - replaced by ``clk_core``
+     - sample capture and the FIFO write side
+   * - ``clk_spi``
+     - 40 ns
+     - replaced by ``clk_core``
+     - SPI shift register and its side of the handshake
+
+In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift``, ``test_mode``
+is 1 and ``scan_en`` is free, so that both the shift and the capture paths are
+timed at 40 ns. Setting ``test_mode`` to 1 has three effects.
+
+* A ``trk_clock_mux`` at the root of the sample tree and another at the root of
+  the SPI tree select ``clk_core``, so all flops shift on the core clock pad.
+* Every asynchronous reset comes straight from ``rst_n``. The reset
+  synchronizers pass ``rst_n`` through, the reset gates ignore ``FE_RESET`` and
+  ``CHANNEL_RESET``, and ``spi_cs_n`` no longer resets the SPI frame logic.
+* ``sample_data[2:0]`` become the scan inputs, and ``irq``, ``epoch`` and
+  ``spi_miso`` carry scan outputs 0, 1 and 2.
+
+The reset bypass is needed because a scan flop that drives a reset would
+otherwise clear other flops of the chain while a pattern shifts through it. Hold
+``rst_n`` high while you shift.
+
+The crossings between the clocks use the schemes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 20 45
+
+   * - Signal
+     - From, to
+     - Scheme
+   * - FIFO write pointer
+     - sample, core
+     - Gray code, ``trk_sync_bit`` on each bit
+   * - FIFO read pointer
+     - core, sample
+     - Gray code, ``trk_sync_bit`` on each bit
+   * - FIFO words
+     - sample, core
+     - written and read under pointer control, stable while read
+   * - ``FIFO_OVERFLOW``
+     - sample, core
+     - sticky level, ``trk_sync_bit``
+   * - SPI request toggle
+     - SPI, core
+     - ``trk_sync_bit``, with command, address and data stable in the holding
+       register
+   * - Acknowledge toggle
+     - core, SPI
+     - ``trk_sync_bit``, with read data stable in a core register
+   * - ``rst_n`` release
+     - pin, core and sample
+     - ``trk_reset_sync``
+   * - ``FE_RESET``
+     - core, sample
+     - ``trk_reset_gate`` ahead of the sample domain's ``trk_reset_sync``
+   * - ``spi_cs_n`` frame reset
+     - pin, SPI
+     - released directly by the falling edge, timed as recovery to the first
+       rising edge of ``spi_sclk``
+
+Pipeline
+--------
+
+Front end
+~~~~~~~~~
+
+The front end captures ``sample_data`` on ``clk_sample`` in registers at the
+northwest corner of the core and writes each 24-bit word into an asynchronous
+FIFO of eight words. The core side starts reading at half full and then reads
+one word in two core cycles, so it presents one sample per antenna in each
+core cycle. The sample clock is frequency-locked to half the core clock,
+so the level stays near four words and only the phase wander between the
+clocks moves it. Underflow and overflow are described in the Tiller-TRK
+interface, section Sample FIFO.
+
+The mixer shifts each antenna by a quarter of the sample rate, which turns
+each sample into a purely real or purely imaginary value. Samples are two's
+complement, and the mixer output is a signed 4-bit value, because the negation
+of -4 is +4.
+
+The beamformer multiplies each antenna by one 8-bit complex weight per beam (16
+weights in top registers), sums the four antennas and requantizes each beam to
+4-bit I and Q. Since each mixer value has a single nonzero part, each weight
+product reduces to two real 4 x 8 products. The products and the four-input
+adder tree take a full pipeline stage, and the rounding shift and the
+saturation at least one more, ahead of the beamformer output register.
+
+Beam bus
+~~~~~~~~
+
+The beam bus is ``beam_data[31:0]`` with ``beam_valid``, one word per core
+cycle, with beam ``k`` in bits ``8k+7:8k`` (I above Q). It runs east from the
+beamformer along the horizontal arm and then north and south along the vertical
+arm to the four partitions. It is registered at these stages:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Stage
+     - Register
+     - Place
+   * - 1
+     - beamformer output
+     - middle of the west column
+   * - 2
+     - arm pipeline stage
+     - horizontal arm, on the way east
+   * - 3
+     - replica, one per partition
+     - vertical arm, beside the beam pins of that partition
+   * - 4
+     - partition input register
+     - along the pin edge of the partition
+   * - 5
+     - channel beam register, one per channel
+     - in the channel
+
+A beam word reaches all channel beam registers four core cycles after it
+enters the beamformer output register, the same latency for all 24 channels.
+The channel then selects one of the four beams.
+
+Channel
+~~~~~~~
+
+A channel takes one complex sample in each core cycle. The carrier NCO (32
+bits) indexes a 16-entry sine and cosine table for the wipe-off. The code NCO
+(32 bits) steps the code generator on each carry out of its phase. The
+generator forms the product of two 14-bit LFSRs, each with separate taps, output
+mask, initial state and reload count, or reads the chip from the channel SRAM
+(up to 8,192 chips). A secondary code, from a 32-chip register or in LFSR mode
+from the otherwise idle SRAM, and a BOC(1,1) subcarrier modulate the chip. A
+nine-entry delay line gives five taps from very early to very late, and five
+complex correlators feed ten 24-bit integrators. The behaviour is defined slot
+by slot in the Tiller-TRK interface, section Channel processing.
+
+The datapath runs on a ``trk_clock_gate`` whose test enable is ``scan_en``. It
+is enabled while the channel is armed or running. The configuration registers
+and the DOUT register run on the free clock. The DOUT register sits right at
+the SRAM output pins and loads the raw SRAM output in each cycle, so it keeps
+working during BIST. A register write takes effect on the edge after the
+``reg_sel`` cycle. A host access to ``CODE_DATA`` has priority over the code
+fetch.
+
+Epoch path
+~~~~~~~~~~
+
+The timebase at the east end of the horizontal arm counts the epoch length. Its
+strobe reaches the dump registers through four register stages:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Stage
+     - Register
+     - Place
+   * - 1
+     - timebase strobe
+     - east end of the horizontal arm
+   * - 2
+     - replica, one per partition
+     - vertical arm, beside the ``epoch_strobe`` pin of that partition
+   * - 3
+     - partition input register
+     - along the pin edge of the partition
+   * - 4
+     - ``epoch_replica``, one per channel
+     - in the channel, as the enable of its dump clock gate
+
+The dump registers load on the edge after stage 4, which is the same edge on
+which the integrators restart, in the same cycle in all 24 channels. Each stage
+drives only the registers of the next, so the fan-out to about 5,800 dump flops
+is carried by the gated clock trees below the 24 dump clock gates and not by a
+data net. Synthesis must keep each replica as a separate register.
+
+The partition epoch count increments on the edge at which stage 3 is high, so
+it already holds the new number when the dumps load. The same strobe raises
+``irq`` and ``epoch``, each stretched to eight core cycles.
+
+SPI and register bus
+~~~~~~~~~~~~~~~~~~~~
+
+The SPI slave works in mode 0 on ``clk_spi``. A frame holds a command byte, a
+16-bit address and 32 data bits, as defined in the Tiller-TRK interface,
+section SPI frames. At the request point (bit 23 of a read, bit 55 of a write)
+the command, address and data are loaded into a holding register on the same
+edge on which the request toggle flips. A ``trk_sync_bit`` carries the toggle into ``clk_core``,
+where the register bus master serves a top register or passes the request to
+one partition. The master flips the acknowledge toggle when the answer is in,
+and the read data returns to the SPI domain over that toggle.
+
+The bit counter, the shift register and the command decode are the frame
+logic. They are held in reset while ``rst_n`` is low or ``spi_cs_n`` is high.
+The request toggle, the holding register and the acknowledge synchronizer are
+reset by ``rst_n`` alone, so a frame that ends does not disturb a request in
+flight.
+
+Each partition has a separate request and acknowledge pair, registered at both
+ends and again in the vertical arm. One request is outstanding at a time. A
+partition acknowledges each request after a fixed number of cycles, whatever
+it decodes to, as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Partition activity
+   * - 0
+     - ``reg_req`` is high at the partition port
+   * - 1
+     - the input register holds the request, and ``u_regs`` decodes it
+   * - 2
+     - ``reg_sel`` of the addressed channel is high for one cycle
+   * - 5
+     - the channel ``reg_rdata`` is valid
+   * - 6
+     - ``reg_ack`` and ``reg_rdata`` are high and valid at the partition port
+
+A request to a missing channel, to a channel in soft reset or to an SRAM in BIST
+is answered in cycle 6 like any other, with zero data, and sets ``REG_ERROR``.
+
+Memory BIST
+~~~~~~~~~~~
+
+Each partition has one BIST controller, which drives the BIST port
+(``A_BIST_*``, with ``A_BIST_EN`` set) of its six SRAMs at once with the March
+test given in the Tiller-TRK interface, section Memory BIST. A write to the top
+register ``BIST_START`` starts all four controllers over the register bus. A
+controller starts only while every channel of its partition is in soft reset,
+and otherwise reports the start as refused. Done and a fail bit per SRAM are in
+the common registers of the partition.
+
+The SRAM wrapper follows the datasheet. It ties ``A_BIST_CLK`` to the
+``A_CLK`` net, because ``A_DOUT`` is timed only from ``A_CLK``, and it holds
+``A_MEN`` and ``A_BIST_MEN`` low for one cycle before and after each change of
+``A_BIST_EN``. ``A_DLY`` is tied to 1 and both bit masks to all ones. The SRAM
+clock and the DOUT register stay clocked during BIST, and the controller
+compares from the DOUT register one cycle after the read. BIST must pass in
+simulation of the final netlist.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Reset
+     - Path
+     - Released
+   * - ``rst_n``
+     - asynchronous to all registers, through ``trk_reset_sync`` in
+       ``clk_core`` and ``clk_sample``
+     - synchronously in each of those domains, directly in the SPI handshake
+       registers
+   * - ``FE_RESET``
+     - top register, through ``trk_reset_gate`` to the front end in both
+       domains
+     - on the core clock in the core domain, through the reset synchronizer in
+       the sample domain
+   * - ``CHANNEL_RESET``
+     - partition common register, through one ``trk_reset_gate`` per channel
+       (``chan_rst_n``)
+     - on the core clock
+   * - ``spi_cs_n`` high
+     - SPI frame logic only
+     - directly by the falling edge of ``spi_cs_n``
+
+The minimum length of each reset, and what it does alone, are given in the
+Tiller-TRK interface, section Resets. No port accepts a transfer while the logic
+behind it is in reset. The sample pins are ignored while ``FE_RESET`` is set, a
+channel in soft reset refuses its register requests, and the SPI slave ignores
+``spi_sclk`` while ``spi_cs_n`` is high.
+
+The top synchronizes ``rst_n`` before it reaches the partitions, so the
+partition ``rst_n`` port is released synchronously to ``clk_core``. In test mode
+it is the raw chip reset. Inside a channel, ``rst_n`` clears only the DOUT
+register and ``chan_rst_n`` clears the rest.
+
+The SPI frame logic leaves reset on the falling edge of ``spi_cs_n`` and not
+through a synchronizer, because a synchronizer on ``clk_spi`` would need the
+first two rising edges of the frame and lose command bits 7 and 6. The release
+is timed as a recovery check against the first rising edge of ``spi_sclk``.
+The host keeps ``spi_cs_n`` high while ``rst_n`` rises.
+
+Partition
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 12 52
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk_core``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, released synchronously by the top
+   * - ``beam_data``, ``beam_valid``
+     - in
+     - 32, 1
+     - beam bus
+   * - ``epoch_strobe``
+     - in
+     - 1
+     - epoch, one cycle high
+   * - ``reg_req``, ``reg_we``
+     - in
+     - 1, 1
+     - register request and write
+   * - ``reg_addr``
+     - in
+     - 9
+     - channel (bits 8:6, 7 for the common registers) and register (bits 5:0)
+   * - ``reg_wdata``
+     - in
+     - 32
+     - write data
+   * - ``reg_ack``, ``reg_rdata``
+     - out
+     - 1, 32
+     - acknowledge and read data
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - test control
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 3, 3
+     - scan chains, with ``scan_out`` tied low in the RTL until stitching
+
+Each input goes straight into a register and each output comes from one.
+
+Outline
+~~~~~~~
+
+Utilization is counted on the routed block, after scan, the clock tree and
+repair, which add 15 to 20% to the synthesized cell area. The outline is
+therefore sized from 1.2 times the synthesized area (planned figures):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Area
+   * - synthesized cells
+     - 0.484 mm²
+   * - cells after scan, clock tree and repair (x 1.2)
+     - 0.581 mm²
+   * - six SRAMs of 416.64 x 118.78 um
+     - 0.297 mm²
+   * - cells and SRAMs
+     - 0.878 mm²
+   * - area at 63% utilization (0.878 / 0.63)
+     - 1.393 mm²
+   * - outline, 1310.40 x 1065.96 um
+     - 1.397 mm²
+
+The width holds a row of three SRAMs with 10 um between them (1269.92 um) and a
+strip of 40.48 um along the east edge for the common logic, and the height
+follows from the area. Both are whole placement sites (0.48 um) and rows
+(3.78 um, so 282 rows). The outline is set again from the placed and repaired
+area of the trial, and the size that the routed partition reaches becomes a die
+area goal of the top at RTL freeze.
+
+Macros and pins
+~~~~~~~~~~~~~~~
+
+The six SRAMs sit in two rows of three, flush with the north and south edges
+and starting at the west edge. Channels 0 to 2 have the north row, in R0, so
+the pins on the bottom edge of each SRAM face south into the logic. Channels 3
+to 5 have the south row, in MX, so their pins face north. Each channel sits
+between its SRAM and the mid-line of the partition, with its DOUT register at
+the SRAM pins.
+
+All signal pins are on the east edge (in the R0 frame of the partition),
+grouped by interface, on Metal3. Metal4 is vertical and cannot take pins on
+that edge. Each pin gets four Metal3 tracks (1.68 um) and each interface group
+is 20 um from the next, so the 120 signal pins take about 300 um of the edge,
+and Metal5 as a second pin layer is not needed. The clock and reset pins sit at
+the middle of the edge, so the clock tree starts at the centre of the logic. The common logic of the
+partition (input registers, register decode, BIST controller and epoch
+replicas) sits along the pin edge.
+
+Partition grid
+~~~~~~~~~~~~~~
+
+The partition routes signals on Metal1 to Metal5. Metal1, Metal3 and Metal5 are
+horizontal, so a Metal5 strap cannot feed the Metal1 rails. The rails are fed
+instead by stacked vias from vertical TopMetal1 straps, which are the supply
+pins of the block. Horizontal Metal5 straps sit only over the SRAMs, where they
+cross the vertical Metal4 supply pins of the SRAMs and join TopMetal1. Metal5
+over the logic is left to signals.
+
+Top floorplan
+-------------
+
+The four partitions sit 2 x 2 around a cross-shaped spine, each turned so that
+its pin edge faces the vertical arm. Core coordinates have their origin at the
+southwest corner of the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 35 25
+
+   * - Instance
+     - Orientation
+     - Lower left corner (planned)
+     - Pin edge faces
+   * - ``u_part_nw``
+     - R0
+     - (420.00, 1288.98) um
+     - east
+   * - ``u_part_ne``
+     - MY
+     - (1930.56, 1288.98) um
+     - west
+   * - ``u_part_sw``
+     - MX
+     - (420.00, 22.68) um
+     - east
+   * - ``u_part_se``
+     - R180
+     - (1930.56, 22.68) um
+     - west
+
+The keep-out is the 400 x 400 um square at the southwest corner of the core,
+for the process and total-dose monitor of another group. It carries a hard
+placement blockage, routing blockages on every layer and no grid. It forces a
+west column of 420 um (the keep-out and 20 um) between the west edge of the
+core and the west partitions. The column holds the sample capture, the FIFO and
+the mixer at its north end, next to ``sample_clk`` and both rows of sample
+pads, the beamformer and its weight registers in the middle beside the mouth of
+the horizontal arm, and the keep-out at its south end.
+
+The arms are about 200 um wide (planned), to be set from the top area of the
+trial and the routing demand of the partition buses. The horizontal arm
+(y = 1088.64 to 1288.98 um) carries the beam bus east, and holds the register bus
+master and the top registers, and at its east end the SPI slave, the timebase
+and the ``irq`` and ``epoch`` output registers near the east pads. The vertical
+arm (x = 1730.40 to 1930.56 um) holds the beam bus, register bus and epoch replicas
+and their repeaters along the four pin edges. The top area is budgeted by
+region from the trial netlist, so that each arm holds logic along its length.
+A stretch between partitions with no logic is at most 50 um wide.
+
+The core and die follow from the partition outline, with every length rounded
+up to whole sites across and whole rows up (planned):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - Size
+     - Sum
+     - Result
+   * - core width
+     - 420.00 (west column) + 2 x 1310.40 + 200.16 (arm) + 20.16 (east
+       margin)
+     - 3261.12 um
+   * - core height
+     - 2 x 1065.96 + 200.34 (arm) + 2 x 22.68 (north and south margins)
+     - 2377.62 um
+   * - die
+     - core + 360 um on each side (40 um for the core ring, 180 um pad cells,
+       70 um bond pads and 70 um for the seal ring), 362.88 um up and down
+     - 3981.12 x 3103.38 um
+
+This leaves about 2.0 mm² of core outside the partitions and the keep-out. The
+arms take 1.0 mm² of it, the west column 0.84 mm² and the margins the rest.
+The top cells are planned at 0.466 mm² synthesized and 0.54 to 0.56 mm² after
+repair.
+
+The top routes signals on Metal1 to TopMetal1, with TopMetal1 only outside the
+partitions, and never on TopMetal2. Over a partition the top has no signal
+layer, so all top nets run in the spine.
+
+Pads
+~~~~
+
+Each pad cell is 80 um wide, and a 10 um filler stands between any two pads,
+because some supply pads break the spacing rules where they abut another pad.
+The core supply pairs sit where the grid meets the ring, at both ends of the
+vertical arm, on the east and west sides that feed the TopMetal2 straps, and
+near the northeast and southwest corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 76 12
+
+   * - Edge
+     - Order
+     - Pads
+   * - north
+     - from the northwest corner eastward: ``sample_clk``, ``sample_data[0]``
+       to ``sample_data[11]`` and an IO supply pair, then a core supply pair
+       centred on the vertical arm and a core supply pair at the northeast end
+     - 19
+   * - west
+     - from the northwest corner southward: ``sample_data[12]`` to
+       ``sample_data[23]`` and an IO supply pair, then a core supply pair level
+       with the middle of ``u_part_sw``
+     - 16
+   * - east
+     - centred on the horizontal arm, from south to north: ``rst_n``,
+       ``spi_miso``, ``irq``, ``epoch``, an IO supply pair, ``clk_core``,
+       ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``scan_en`` and
+       ``test_mode``, then a core supply pair level with the middle of
+       ``u_part_se``
+     - 14
+   * - south
+     - from west to east: a core supply pair at the southwest end, a core
+       supply pair centred on the vertical arm and an IO supply pair under the
+       middle of ``u_part_se``
+     - 6
+
+A core supply pair is one ``sg13g2_IOPadVdd`` and one ``sg13g2_IOPadVss``, and
+an IO supply pair one ``sg13g2_IOPadIOVdd`` and one ``sg13g2_IOPadIOVss``. The
+19 pads of the north edge take about 1.7 mm of its 3.6 mm between the corner
+cells, so the chip is core-limited, and filler cells close the gaps between the
+pads. Each pad has a 70 um bond pad on its outer side.
+
+Power plan
+----------
+
+Six core VDD and six VSS pads feed the grid, two pairs on each of the north and
+south edges and one pair on each of the east and west edges. The top grid has a
+core ring on TopMetal1 and TopMetal2, horizontal TopMetal2 straps over the
+whole core that cross the vertical TopMetal1 supply pins of the partitions, and
+in the spine vertical TopMetal1 straps with stacked vias to the Metal1 rails of
+the top cells. The keep-out has no straps.
+
+The static IR drop limit is 2% per rail at 1.25 times the peak-workload power.
+Static drop scales with current, so this is 1.6% at the power of the workload
+itself, which is what the sign-off run measures. Because the drops of the two
+levels add, the limit is divided between them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Level
+     - At 1.25 times peak power
+     - At peak power
+     - At peak power, of 1.20 V
+   * - top
+     - 1.5%
+     - 1.2%
+     - 14.4 mV
+   * - partition
+     - 0.5%
+     - 0.4%
+     - 4.8 mV
+   * - chip
+     - 2.0%
+     - 1.6%
+     - 19.2 mV
+
+The partition drop is measured with voltage sources at the points where the top
+TopMetal2 straps cross the TopMetal1 pins of the partition, and the top drop up
+to those same points, so that the two shares add up to the drop at the cells.
+
+The supply current density must stay under 70% of the DC limits
+(``DCCURRENTDENSITY``) of the technology LEF at 1.25 times the peak-workload
+power, on every grid layer and via. A project script checks this on the grid
+analysis and reads the limits from the technology LEF at run time. It is not
+yet built.
+
+The planning power is about 200 mW at the typical corner with all channels
+tracking noise-like samples (planned, to be replaced by the first power run).
+That is 167 mA from 1.20 V, and 208 mA at 1.25 times, about 35 mA per core VDD
+pad. Noise-like samples toggle the correlators and integrators in each cycle,
+so the current is high and uniform over the four partitions.
+
+Timing budgets
+--------------
+
+Setup is checked at the slow corner (1.08 V, 125 °C) and hold at the slow and
+the fast corner (1.32 V, −40 °C), with 5% on-chip variation on cells and nets
+at both. The SRAM has no fast library at −40 °C, so its 1.32 V, −55 °C library
+stands in at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Budget
+   * - setup
+     - slow corner with OCV, 200 ps uncertainty
+   * - hold
+     - slow and fast corners with OCV, 50 ps uncertainty
+   * - placed slack
+     - within 5% of the period (0.33 ns) at the first placement, with scan
+       flops, clock gates, OCV and uncertainty
+   * - SRAM read
+     - 5.19 ns clock to ``A_DOUT`` at slow, 5.45 ns with OCV (planned)
+   * - SRAM inputs
+     - hold of up to 0.91 ns at slow and 0.36 ns at fast, setup of at most
+       0.41 ns (planned), SRAM clock pins about 0.6 ns ahead of their
+       registers
+   * - NCO loops
+     - carrier and code phase adds in one cycle, chip carry one cycle ahead
+   * - partition ports
+     - at most 40% of the period (2.63 ns) on each side of the boundary, trees
+       within 0.2 ns of each other at the port registers
+   * - sample inputs
+     - 1.0 to 6.0 ns from ``sample_clk`` at the pin
+   * - SPI
+     - ``spi_mosi`` and ``spi_cs_n`` 16 ns, ``spi_miso`` 18 ns, to
+       ``spi_sclk`` at the pin
+   * - SPI read turnaround
+     - acknowledge back within 30 core cycles (200 ns) of the request toggle
+   * - ``irq``, ``epoch``
+     - 10 ns from their register to the pin (maximum delay)
+   * - shift ports
+     - scan inputs and ``scan_en`` 2 to 10 ns, scan outputs 10 ns, to
+       ``clk_core`` at 40 ns
+   * - board
+     - each port driven by ``sg13g2_buf_8`` and loaded with 10 pF
+
+SRAM read
+   A period of 6.578 ns less 200 ps of uncertainty leaves 6.378 ns, and the
+   read takes 5.45 ns of it, so 0.93 ns remain for the wire and the setup of
+   the capturing register. That is why ``A_DOUT`` goes straight into the DOUT
+   register beside the pins. The early SRAM clock below adds 0.6 ns to this
+   margin. If placed timing still misses, the read becomes a two-cycle path
+   whose load enable is proved by a testbench assertion.
+
+SRAM inputs
+   A register beside the SRAM gives about 0.37 ns clock to Q at slow, well
+   short of the 0.91 ns hold of the address, control, data and mask pins. The
+   SRAM clock pins are therefore clocked about 0.6 ns ahead of their registers
+   by a separate branch of the tree, which leaves 0.6 + 0.37 − 0.91 −
+   0.05 = 0.01 ns at slow, and delay cells close whatever the layout leaves.
+   Input setup is at most 0.41 ns, so the register to SRAM path still has
+   6.578 − 0.6 − 0.2 − 0.41 = 5.37 ns. These hold times apply at short slews.
+   The kit tables rise with slew, so the nets into the SRAM must stay short.
+
+NCO loops
+   The carrier and code phase adds are one-cycle loops, with a 32-bit adder of
+   8 to 10 gate levels. The carry out of the code phase, which steers the code
+   generator, is computed a cycle ahead from the registered phase and held in a
+   register, so the generator does not start at the end of an adder.
+
+Partition ports
+   With 40% on each side, 20% (1.32 ns) remains for uncertainty and skew. The
+   top tree is balanced to the insertion delay that the partition timing view
+   gives, so that the top replica registers and the partition port registers
+   are within 0.2 ns of each other. The shortest boundary path, one clock to Q
+   and a short wire, must then exceed that skew, the hold time and 50 ps at
+   both corners. Flat timing across the boundary confirms it.
+
+Sample inputs
+   Data changes between 1.0 and 6.0 ns after the rising edge of ``sample_clk``
+   at the pins, so 7.16 ns of the 13.157 ns period remain for the pads, the
+   wire and the setup. Hold is met only if the clock path from the pin, through
+   its pad and tree, is at most about 1 ns longer than the data path. That is
+   why the capture registers sit at the northwest corner next to ``sample_clk``
+   and both rows of sample pads.
+
+SPI
+   The host launches ``spi_mosi`` on the falling edge of ``spi_sclk``, so an
+   input delay of 16 ns leaves 4 ns of the half period for the pad and the
+   setup. The release of the frame reset is timed the same way, as recovery
+   in about 3 ns of those 4 ns. ``spi_miso`` is launched on the rising edge, a
+   full cycle before the host captures it, so 22 ns remain for the clock pad,
+   the register and the output pad into 10 pF.
+
+SPI read turnaround
+   The request toggle of a read flips on rising edge 23 of the frame, and
+   VALID is launched on edge 30. The acknowledge toggle passes the two-flop
+   synchronizer on edges 28 and 29, so it must arrive before edge 28, which is
+   200 ns or 30 core cycles after the request. Those cycles cover the request
+   synchronizer, the register bus master, the bus registers and the six-cycle
+   partition answer. A later acknowledge gives VALID = 0.
+
+``irq`` and ``epoch``
+   The host samples these outputs asynchronously, so they have no output delay
+   to a clock. A maximum delay of 10 ns bounds the path from the register to
+   the pin instead, and the eight-cycle width covers the sampling by the
+   host.
+
+Shift ports and board
+   The shift budgets apply to the 40 ns shift clock on ``clk_core``. Each port
+   is timed with an ``sg13g2_buf_8`` driver and a 10 pF load.
+
+Test structure
+--------------
+
+Full scan uses the mux-scan flops of the library. Each partition has three
+chains. At the top, chain ``k`` runs from ``sample_data[k]`` through the top
+flops of chain ``k`` and then through chain ``k`` of the partitions in the order
+NW, NE, SW, SE, to its output pad (``irq``, ``epoch`` and ``spi_miso`` for
+chains 0, 1 and 2).
+
+* A lockup latch sits wherever a chain passes from one clock tree to another,
+  between the top and a partition, between partitions, and between the core,
+  sample and SPI trees of the top.
+* ``scan_en`` is distributed by a buffer tree, and it is timed in ``shift``.
+* Each channel clock gate has ``scan_en`` as its test enable, so the gated
+  clocks run while a pattern shifts.
+* The SRAMs are covered by the memory BIST, not by scan. Scan does not control
+  the SRAM contents, so patterns mask the DOUT registers after capture.
+
+A scan shift simulation runs a pattern through every chain with ``spi_cs_n``
+high, to show that no internally generated reset clears a chain.
+
+Fill
+----
+
+The final GDS is filled with the fill script of the PDK, and fill must stay out
+of the monitor keep-out. Before fill, no-fill shapes are drawn over the whole
+keep-out on every filled layer: the ``nofill`` datatype (23) of Activ, GatPoly,
+Metal1 to Metal5, TopMetal1 and TopMetal2. The NoMetFiller layer alone is not
+enough, because Activ and GatPoly fill ignore it. After the merge, a check reads
+the final GDS and fails if any fill shape (datatype 22 of those layers) lies in
+the keep-out. Both steps are planned and not yet built, because the GDS stage
+comes later in the flow.
