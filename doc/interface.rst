@@ -221,7 +221,9 @@ Register map
 ------------
 
 Addresses are 16-bit word addresses. Each register is 32 bits, and bits not
-listed read 0 and ignore writes.
+listed read 0 and ignore writes. Unlisted registers inside a partition (common
+or channel) read 0 and ignore writes without an error. A write returns zero
+read data.
 
 =================== =====================================================
 Address             Target
@@ -365,8 +367,9 @@ Memory BIST
 
 Writing 1 to ``BIST_START`` starts the controller of every partition. A
 controller starts only when every channel of its partition is in soft reset;
-otherwise it sets ``REFUSED`` and does nothing. A start clears ``DONE``,
-``REFUSED`` and ``FAIL``. The controller runs March C- on its six SRAMs at once,
+otherwise it sets ``REFUSED`` and leaves the other status bits as they were.
+An accepted start clears ``DONE``, ``REFUSED``, ``FAIL`` and the fail bits, and a
+start while the controller runs is ignored. The controller runs March C- on its six SRAMs at once,
 ``(w0) up(r0, w1) up(r1, w0) down(r0, w1) down(r1, w0) (r0)``, with 0 standing
 for the word 0x00000000 and 1 for 0xFFFFFFFF, and then sets ``DONE``. Each
 SRAM with a read that differed sets its fail bit. The test takes about 2,600
