@@ -92,7 +92,9 @@ Sample FIFO
 The captured words pass to the core clock through an asynchronous FIFO of
 eight words. The core side starts reading when the FIFO holds four words and
 then reads one word every second core cycle, so one sample per antenna is
-presented every core cycle. A write into a full FIFO sets ``FIFO_OVERFLOW`` and
+presented every core cycle. Starting at half full leaves the write side at
+least one word of margin and the read side four, through any phase of the
+sample clock. A write into a full FIFO sets ``FIFO_OVERFLOW`` and
 stops writing. A read from an empty FIFO sets ``FIFO_UNDERFLOW`` and stops
 reading, so the beam bus becomes not valid. Both bits are sticky. To restart
 the front end after either, set and clear ``FE_RESET``.
@@ -215,7 +217,8 @@ frames, and at least 20 ns before the first rising edge of ``spi_sclk``.
 
 One request is outstanding at a time. A frame whose request point comes while
 the previous request is still outstanding is dropped, and a read then returns
-VALID = 0. At 25 MHz this can only happen after a write to ``BIST_START``.
+VALID = 0. Every request is served within 13 core cycles, so at 25 MHz no frame
+is dropped.
 
 Register map
 ------------
@@ -255,8 +258,16 @@ Address   Name             Access Reset      Bits
 ========= ================ ====== ========== =================================================
 
 ``FE_RESET`` holds the front end (capture, FIFO, mixer and beamformer pipeline)
-in reset. A new ``EPOCH_LENGTH`` applies from the next epoch on.
-``FE_RUNNING`` is 1 once reading has started.
+in reset. ``FE_RUNNING`` is 1 while the FIFO is being read, from the start of
+reading until reset or an underflow. ``FIFO_OVERFLOW`` and ``FIFO_UNDERFLOW``
+stay 1 while their cause lasts, so a write of 1 clears them only once
+``FE_RESET`` has cleared the front end.
+
+A write of ``EPOCH_LENGTH`` restarts the epoch count without making an epoch,
+so the next epoch comes ``EPOCH_LENGTH + 1`` core cycles after the write. An
+epoch that would have ended in the cycle of the restart is not made. After
+reset the first epoch comes 152,000 core cycles after the core leaves reset,
+unless ``EPOCH_LENGTH`` is written before then.
 
 Partition common registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
