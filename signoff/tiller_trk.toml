@@ -1,0 +1,40 @@
+include = "signoff/tiller_trk.limits.toml"
+design = "designs/tiller_trk.json"
+
+[files]
+synth = "build/tiller_trk/synth.v"
+def = "build/tiller_trk/final.def"
+gds = "build/tiller_trk/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "trk_partition"
+lef = "build/trk_partition/abstract/trk_partition.lef"
+gds = "build/trk_partition/final.gds"
+lib = { slow = "build/trk_partition/abstract/trk_partition_slow.lib", fast = "build/trk_partition/abstract/trk_partition_fast.lib", typical = "build/trk_partition/abstract/trk_partition_typ.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tiller_trk_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tiller_trk_shift.sdc"]
+
+# Pad cells are timed from the I/O library at the core voltage of each corner
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
