@@ -17,6 +17,15 @@ sdc = ["constraints/trk_partition_func.sdc"]
 name = "shift"
 sdc = ["constraints/trk_partition_shift.sdc"]
 
+# Each side of the boundary takes at most 40% of the period
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "sg13g2_buf_8"
+load_ff = 20
+against = "mean"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_out*"]

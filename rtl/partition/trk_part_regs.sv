@@ -58,7 +58,10 @@ module trk_part_regs #(
   logic [N_CHANNELS-1:0] channel_match;
 
   logic [N_CHANNELS-1:0] channel_reset;
+  logic [N_CHANNELS-1:0] channel_released;
   logic                  reg_error;
+
+  assign channel_reset = ~channel_released;
 
   logic                  ack_stage         [READ_STAGES];
   logic                  common_read_stage [READ_STAGES];
@@ -116,13 +119,15 @@ module trk_part_regs #(
   end
 
   // write the common registers
+  // The soft-reset bits are stored inverted, because every kit flop with a
+  // reset pin clears to 0 and CHANNEL_RESET must read all ones after reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      channel_reset <= '1;
-      reg_error     <= 1'b0;
+      channel_released <= '0;
+      reg_error        <= 1'b0;
     end else begin
       if (reset_write && !bist_running) begin
-        channel_reset <= wdata[N_CHANNELS-1:0];
+        channel_released <= ~wdata[N_CHANNELS-1:0];
       end
       if (channel_refused || reset_refused) begin
         reg_error <= 1'b1;

@@ -1,0 +1,149 @@
+# Tiller-TRK build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := help
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+BUILD := build
+SIGNOFF_HOME ?= /opt/signoff
+
+# Kit views
+# Standard cells come from the kit's place-and-route platform, which sign-off
+# reads too, and the SRAM from the kit, since the platform lacks its size.
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM := RM_IHPSG13_1P_256x32_c2_bm_bist
+KIT_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(SRAM_VIEWS)/lef/$(SRAM).lef
+KIT_LIBS := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(PLATFORM)/lib/sg13g2_stdcell_$(corner).lib) \
+  $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,$(SRAM_VIEWS)/lib/$(SRAM)_$(corner).lib)
+
+# Stage inputs
+# A stage reruns only when the sha256 of its inputs or settings changes. The
+# stamp file is rewritten only then, so a rebuilt file with the same content
+# stops the chain there.
+define stamp_inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(strip $(1))'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "make: inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+FORCE:
+.PHONY: FORCE
+
+# Layout stage of a block
+# $(1) block, $(2) target prefix, $(3) stage, $(4) script, $(5) database it
+# starts from, $(6) other inputs. The stage writes $(3).odb and $(3).def into
+# the block's build folder, and the target is $(2)-$(3).
+define layout_stage
+$$($(1)_BUILD)/$(3).sha: $(5) $$($(1)_FLOW) flow/$(1)/$(4).tcl $(6) FORCE
+	$$(call stamp_inputs,$$($(1)_ENV))
+
+$$($(1)_BUILD)/$(3).odb: $$($(1)_BUILD)/$(3).sha
+	@mkdir -p $$($(1)_BUILD)/logs
+	$$($(1)_ENV) $$(PNR_RUN) flow/$(1)/$(4).tcl 2>&1 | tee $$($(1)_BUILD)/logs/$(4).log
+
+$(2)-$(3): $$($(1)_BUILD)/$(3).odb
+.PHONY: $(2)-$(3)
+endef
+
+# Channel partition
+PART := trk_partition
+PART_BUILD ?= $(BUILD)/$(PART)
+PART_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/partition/*.sv))
+PART_SDC := constraints/$(PART)_func.sdc
+trk_partition_BUILD = $(PART_BUILD)
+trk_partition_FLOW := flow/lib/flow.tcl flow/$(PART)/setup.tcl $(PART_SDC) $(KIT_LEFS) $(KIT_LIBS)
+trk_partition_ENV = BLOCK_BUILD=$(PART_BUILD) FLOW_HOOKS=$(PNR_HOOKS) THREADS=$(THREADS)
+
+# Synthesis
+# The slow corner only, the SRAM's view last. Pads are barred because their
+# buffers would otherwise serve as logic.
+PART_SYNTH_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_VIEWS)/lib/$(SRAM)_slow_1p08V_125C.lib
+PART_SYNTH_DONT_USE := sg13g2_IOPad* sg13g2_sighold sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_sdf*
+PART_SYNTH_ENV = SYNTH_TOP=$(PART) SYNTH_DIR=$(PART_BUILD)/synth THREADS=$(THREADS) \
+  SYNTH_LIBS="$(PART_SYNTH_LIBS)" SYNTH_DONT_USE="$(PART_SYNTH_DONT_USE)" \
+  TECH_LEF=$(PLATFORM)/lef/sg13g2_tech.lef SYNTH_RTL="$(PART_RTL)" \
+  SYNTH_SDC=$(PART_SDC) SIGNOFF_HOME=$(SIGNOFF_HOME)
+
+$(PART_BUILD)/synth.sha: $(PART_RTL) $(SYNTH_SCRIPT) $(PART_SDC) $(PART_SYNTH_LIBS) tools/tools.mk \
+  scripts/count_cells.py FORCE
+	$(call stamp_inputs,$(PART_SYNTH_ENV))
+
+$(PART_BUILD)/synth.v: $(PART_BUILD)/synth.sha
+	@mkdir -p $(PART_BUILD)/synth $(PART_BUILD)/logs $(PART_BUILD)/reports
+	$(PART_SYNTH_ENV) $(SYNTH_RUN) 2>&1 | tee $(PART_BUILD)/logs/synth.log
+	cp $(PART_BUILD)/synth/synth.v $@
+	scripts/count_cells.py $@ $(addprefix --liberty ,$(PART_SYNTH_LIBS)) | tee $(PART_BUILD)/reports/cells.rpt
+
+partition-synth: $(PART_BUILD)/synth.v
+.PHONY: partition-synth
+
+# Layout stages
+# The clock tree (clock.tcl, cts.odb) follows placed.odb, and routing follows
+# the clock tree, in the same way.
+$(eval $(call layout_stage,trk_partition,partition,floorplan,floorplan,$(PART_BUILD)/synth.v,scripts/scan_swap.tcl))
+$(eval $(call layout_stage,trk_partition,partition,pdn,pdn,$(PART_BUILD)/floorplan.odb,))
+$(eval $(call layout_stage,trk_partition,partition,placed,place,$(PART_BUILD)/pdn.odb,scripts/scan_stitch.tcl))
+
+# Abstract for the top
+# Each corner's timing view is written in a session of its own, because a
+# session with several corners gives every view the slow clock-to-output.
+$(PART_BUILD)/abstract.sha: $(PART_BUILD)/placed.odb $(trk_partition_FLOW) flow/$(PART)/abstract.tcl FORCE
+	$(call stamp_inputs,$(trk_partition_ENV))
+
+$(PART_BUILD)/abstract/$(PART).lef: $(PART_BUILD)/abstract.sha
+	@mkdir -p $(PART_BUILD)/abstract
+	for corner in slow typ fast; do \
+	  $(trk_partition_ENV) VIEW_CORNER=$$corner $(PNR_RUN) flow/$(PART)/abstract.tcl 2>&1 | tee $(PART_BUILD)/logs/abstract_$$corner.log; \
+	done
+
+partition-abstract: $(PART_BUILD)/abstract/$(PART).lef
+.PHONY: partition-abstract
+
+# Pictures
+$(PART_BUILD)/%.png: $(PART_BUILD)/%.odb flow/lib/image.tcl
+	QT_QPA_PLATFORM=offscreen BLOCK_BUILD=$(PART_BUILD) IMAGE_STAGE=$* LEF_FILES="$(KIT_LEFS)" \
+	  openroad -exit -no_splash flow/lib/image.tcl 2>&1 | tee $(PART_BUILD)/logs/image_$*.log
+
+# Early sign-off on the placed layout
+partition-early: $(PART_BUILD)/placed.odb
+	signoff run signoff/$(PART).toml --early $(PART_BUILD)/placed.def
+
+# Floorplan and scan targets of the placed layout
+partition-check-floorplan: $(PART_BUILD)/placed.odb
+	openroad -python -exit scripts/check_floorplan.py -- $(PART) $(PART_BUILD)/placed.def $(KIT_LEFS)
+
+# Equivalence of the placed netlist, scan included, with the RTL
+# Scan enable is held low, and the scan outputs, which the RTL ties low, are
+# left out of the comparison.
+$(PART_BUILD)/placed.v: $(PART_BUILD)/placed.odb flow/lib/write_netlist.tcl
+	$(trk_partition_ENV) NETLIST_STAGE=placed $(PNR_RUN) flow/lib/write_netlist.tcl 2>&1 | tee $(PART_BUILD)/logs/netlist_placed.log
+
+partition-equiv: $(PART_BUILD)/placed.v $(PART_BUILD)/synth.v
+	$(EQUIV_RUN) --top $(PART) --folder $(PART_BUILD)/equiv --netlist $< --stages $(PART_BUILD)/synth/stages \
+	  $(addprefix --lib ,$(PART_SYNTH_LIBS)) --clock clk_core --constant scan_en=0 --remove-port scan_out \
+	  $(PART_RTL) 2>&1 | tee $(PART_BUILD)/logs/equiv.log
+
+partition-images: $(PART_BUILD)/pdn.png $(PART_BUILD)/placed.png
+partition: partition-placed partition-abstract partition-images
+partition-clean:
+	rm -rf $(PART_BUILD)
+.PHONY: partition-early partition-check-floorplan partition-equiv partition-images partition partition-clean
+
+# Chip top and the project's own checks
+-include flow/tiller_trk.mk
+-include flow/checks.mk
+
+.PHONY: help versions
+help:
+	@echo "Channel partition: make partition-synth, partition-floorplan, partition-pdn,"
+	@echo "  partition-placed, partition-abstract, partition-images, partition-early,"
+	@echo "  partition-check-floorplan, partition-equiv, or partition for the layout,"
+	@echo "  views and pictures"
+	@echo "Tool versions: make versions"
+
+versions:
+	@$(TOOL_VERSIONS)

@@ -1,0 +1,110 @@
+# Flow procedures
+
+# Start a stage
+proc flow_begin {block stage} {
+  set ::flow_block $block
+  set ::flow_stage $stage
+  set ::flow_start [clock milliseconds]
+  file mkdir $::build_dir/reports
+  flow_note "start"
+}
+
+# Print a progress line
+proc flow_note {text} {
+  set seconds [expr {([clock milliseconds] - $::flow_start) / 1000.0}]
+  puts [format "\[%s %s %7.1f s\] %s" $::flow_block $::flow_stage $seconds $text]
+}
+
+# Read the technology, cell and macro LEF
+proc read_physical_views {} {
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  foreach lef $::macro_lefs {
+    read_lef $lef
+  }
+}
+
+# Read the Liberty of one corner, macros last
+proc read_timing_views {corner} {
+  foreach lib [dict get $::liberty $corner] {
+    read_liberty $lib
+  }
+}
+
+# Open a saved stage for timing at one corner
+proc open_stage {stage corner sdc} {
+  flow_note "read $stage"
+  read_db $::build_dir/$stage.odb
+  read_timing_views $corner
+  read_sdc $sdc
+  source $::rc_settings
+}
+
+# Save a stage as ODB and DEF
+proc save_stage {stage} {
+  flow_note "write $stage.odb and $stage.def"
+  write_db $::build_dir/$stage.odb
+  write_def $::build_dir/$stage.def
+}
+
+# Source the tool hook of this point, where one exists
+proc run_hook {point} {
+  if {![info exists ::env(FLOW_HOOKS)]} {
+    return
+  }
+  set file $::env(FLOW_HOOKS)/$::flow_block/$point.tcl
+  if {[file exists $file]} {
+    flow_note "hook $point"
+    source $file
+  }
+}
+
+# Count instances by master name pattern
+proc count_masters {pattern} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Sum the areas of standard cells and of macros, in um2
+proc block_areas {} {
+  set cells 0.0
+  set macros 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $area}]
+    } else {
+      set cells [expr {$cells + $area}]
+    }
+  }
+  return [list $cells $macros]
+}
+
+# Report timing, area and limits of a stage
+proc report_stage {stage} {
+  set file $::build_dir/reports/$stage.rpt
+  flow_note "report into $file"
+  tee -file $file {report_design_area}
+  tee -file $file -append {report_worst_slack -max}
+  tee -file $file -append {report_worst_slack -min}
+  tee -file $file -append {report_wns -max}
+  tee -file $file -append {report_tns -max}
+  tee -file $file -append {report_wns -min}
+  tee -file $file -append {report_tns -min}
+  foreach clock [all_clocks] {
+    set group [get_name $clock]
+    report_checks -path_delay max -path_group $group -format end -group_path_count 20 >> $file
+    report_checks -path_delay max -path_group $group -group_path_count 5 \
+      -fields {slew capacitance fanout} -digits 3 >> $file
+    report_checks -path_delay min -path_group $group -format end -group_path_count 20 >> $file
+    report_checks -path_delay min -path_group $group -group_path_count 3 -digits 3 >> $file
+  }
+  report_checks -path_delay min_max -path_group asynchronous -group_path_count 1 -digits 3 >> $file
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+}
