@@ -80,6 +80,19 @@ def load(def_path, lefs):
     return tech.getDB(), design.getBlock()
 
 
+def rect(box):
+    return odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+
+
+def covers(outer, inner):
+    return (outer.xMin() <= inner.xMin() and outer.yMin() <= inner.yMin()
+            and outer.xMax() >= inner.xMax() and outer.yMax() >= inner.yMax())
+
+
+def overlaps(a, b):
+    return a.xMin() < b.xMax() and b.xMin() < a.xMax() and a.yMin() < b.yMax() and b.yMin() < a.yMax()
+
+
 def um(block, value):
     return value / block.getDbUnitsPerMicron()
 
@@ -276,13 +289,13 @@ def check_top(db, block):
     print(f"die {um(block, die.dx()):.1f} x {um(block, die.dy()):.1f} um, core {um(block, core.dx()):.1f} x {um(block, core.dy()):.1f} um")
 
     # Keep-out
-    hard = [b for b in block.getBlockages() if not b.isSoft() and b.getBBox().contains(keepout)]
+    hard = [b for b in block.getBlockages() if not b.isSoft() and covers(rect(b.getBBox()), keepout)]
     check(bool(hard), "a hard placement blockage covers the keep-out")
-    blocked = {o.getTechLayer().getName() for o in block.getObstructions()
-               if o.getTechLayer() is not None and o.getBBox().contains(keepout)}
+    blocked = {o.getBBox().getTechLayer().getName() for o in block.getObstructions()
+               if o.getBBox().getTechLayer() is not None and covers(rect(o.getBBox()), keepout)}
     missing = [layer for layer in CORE_LAYERS if layer not in blocked]
     check(not missing, f"routing blockages cover the keep-out on every layer (missing {missing})")
-    inside = [i.getName() for i in block.getInsts() if i.isPlaced() and i.getBBox().overlaps(keepout)
+    inside = [i.getName() for i in block.getInsts() if i.isPlaced() and overlaps(rect(i.getBBox()), keepout)
               and not i.getMaster().isPad() and i.getMaster().getType() not in ("PAD", "PAD_SPACER")]
     check(not inside, f"no cell in the keep-out ({inside[:4]})")
     straps = []
@@ -291,11 +304,9 @@ def check_top(db, block):
             for box in swire.getWires():
                 if box.getTechLayer() is None:
                     continue
-                rect = odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax())
-                if rect.overlaps(keepout) and not (rect.xMax() <= keepout.xMin() or rect.yMax() <= keepout.yMin()):
-                    inner = odb.Rect(keepout.xMin() + 1, keepout.yMin() + 1, keepout.xMax() - 1, keepout.yMax() - 1)
-                    if rect.overlaps(inner):
-                        straps.append(net.getName())
+                shape = rect(box)
+                if overlaps(shape, keepout):
+                    straps.append(net.getName())
     check(not straps, f"no grid in the keep-out ({sorted(set(straps))[:4]})")
 
     # Partitions
@@ -343,10 +354,10 @@ def check_top(db, block):
         check(counts == TOP["core_vdd_pads"], f"{kind} by edge {counts}")
 
     # Plain channels between partitions
-    boxes = [block.findInst(n).getBBox() for n in TOP["partitions"] if block.findInst(n) is not None]
+    boxes = [rect(block.findInst(n).getBBox()) for n in TOP["partitions"] if block.findInst(n) is not None]
     if len(boxes) == 4:
         nw, ne, sw, se = boxes
-        cells = [i.getBBox() for i in block.getInsts() if i.isPlaced() and not i.getMaster().isBlock()
+        cells = [rect(i.getBBox()) for i in block.getInsts() if i.isPlaced() and not i.getMaster().isBlock()
                  and i.getMaster().getType() in ("CORE", "CORE_TIEHIGH", "CORE_TIELOW")]
         segment = int(TOP["segment_um"] * block.getDbUnitsPerMicron())
         limit = TOP["plain_channel_um"]

@@ -38,3 +38,9 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 role = "fast"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# The board's 10 pF lies beyond the output pads' Liberty limits, though
+# within the range of their tables
+[[timing.macro_pin]]
+name = ["u_pad_irq.u_cell/pad", "u_pad_epoch.u_cell/pad", "u_pad_spi_miso.u_cell/pad"]
+reason = "the board load of 10 pF exceeds the pad's 2.63 pF Liberty limit but lies within its 30 pF tables"
