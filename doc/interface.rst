@@ -120,8 +120,12 @@ start until the epoch at which it stops.
 
 Steps 3 to 5 below happen in every slot of a running channel, whether its
 sample is valid or not, so the NCOs and the code keep time through gaps in the
-beam bus. Change ``CODE_LENGTH``, the LFSR lengths and ``SEC_CONFIG`` only while
-the channel is stopped: a change while it runs takes effect at once, and a
+beam bus. ``BEAM`` may change at any time and applies from the next slot. Change the
+other ``CONTROL`` fields, ``MEM_BASE``, ``SEC_CODE`` and the code memory only
+while the channel is stopped, and write ``ENABLE`` = 1 last: a channel armed
+less than ten core cycles before an epoch starts at the epoch after it. Change
+``CODE_LENGTH``, the LFSR lengths and ``SEC_CONFIG`` only while the channel is
+stopped too: a change while it runs takes effect at once, and a
 length below the present count is reached only after the count wraps (at
 ``2**14`` for chips, ``2**8`` for ``j``).
 

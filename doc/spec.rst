@@ -271,9 +271,10 @@ strobe reaches the dump registers through four register stages:
 
 The dump registers load on the edge after stage 4, which is the same edge on
 which the integrators restart, in the same cycle in all 24 channels. Each stage
-drives only the registers of the next, so the fan-out to the 8,592 dump flops of the trial netlist (358 per channel)
-is carried by the gated clock trees below the 24 dump clock gates and not by a
-data net. Synthesis must keep each replica as a separate register.
+drives only the registers of the next. The fan-out to the 8,592 dump flops of
+the trial netlist (358 per channel) is carried by the gated clock trees below
+the 24 dump clock gates, and the replica also clears the 264 integrator and
+count registers of its channel as a data net. Synthesis must keep each replica as a separate register.
 
 The partition epoch count increments on the edge at which stage 3 is high, so
 it already holds the new number when the dumps load. The same strobe raises

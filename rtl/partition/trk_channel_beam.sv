@@ -1,0 +1,44 @@
+// Channel beam select
+
+module trk_channel_beam (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic [31:0]       beam_data,
+  input  logic              beam_valid,
+  input  logic [1:0]        beam_select,
+  output logic              sample_valid,
+  output logic signed [3:0] sample_i,
+  output logic signed [3:0] sample_q
+);
+
+  logic [31:0]       beam_word;
+  logic              beam_word_valid;
+  logic [7:0]        selected;
+
+  // register the beam bus
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beam_word       <= 32'd0;
+      beam_word_valid <= 1'b0;
+    end else begin
+      beam_word       <= beam_data;
+      beam_word_valid <= beam_valid;
+    end
+  end
+
+  // select the beam, I in the upper half
+  assign selected = beam_word[8*beam_select +: 8];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_valid <= 1'b0;
+      sample_i     <= 4'sd0;
+      sample_q     <= 4'sd0;
+    end else begin
+      sample_valid <= beam_word_valid;
+      sample_i     <= selected[7:4];
+      sample_q     <= selected[3:0];
+    end
+  end
+
+endmodule
