@@ -10,11 +10,12 @@ import sys
 
 
 def strip_ports(text, ports):
-    # Take scan outputs off the netlist, since the RTL ties them low.
+    # Take scan outputs off the netlist, since the RTL ties them low. A port
+    # that a buffer drives stays behind as an internal wire.
     for port in ports:
         text = re.sub(rf",\s*{port}\s*\)\s*;", ");", text, count=1)
         text = re.sub(rf",\s*{port}\s*,", ",", text, count=1)
-        text = re.sub(rf"^\s*output\s+(\[[^\]]*\]\s*)?{port}\s*;\n", "", text, flags=re.M)
+        text = re.sub(rf"^(\s*)output(\s+(\[[^\]]*\]\s*)?{port}\s*;)$", r"\1wire\2", text, flags=re.M)
         text = re.sub(rf"^\s*assign\s+{port}(\[\d+\])?\s*=.*\n", "", text, flags=re.M)
     return text
 
