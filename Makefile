@@ -9,6 +9,7 @@ include tools/tools.mk
 
 BUILD := build
 SIGNOFF_HOME ?= /opt/signoff
+PYTHON_EXE ?= python3
 
 # Kit views
 # Standard cells come from the kit's place-and-route platform, which sign-off
@@ -82,16 +83,32 @@ partition-synth: $(PART_BUILD)/synth.v
 .PHONY: partition-synth
 
 # Layout stages
-# The clock tree (clock.tcl, cts.odb) follows placed.odb, and routing follows
-# the clock tree, in the same way.
 $(eval $(call layout_stage,trk_partition,partition,floorplan,floorplan,$(PART_BUILD)/synth.v,scripts/scan_swap.tcl))
 $(eval $(call layout_stage,trk_partition,partition,pdn,pdn,$(PART_BUILD)/floorplan.odb,))
 $(eval $(call layout_stage,trk_partition,partition,placed,place,$(PART_BUILD)/pdn.odb,scripts/scan_stitch.tcl))
+$(eval $(call layout_stage,trk_partition,partition,cts,clock,$(PART_BUILD)/placed.odb,))
+$(eval $(call layout_stage,trk_partition,partition,routed,route,$(PART_BUILD)/cts.odb,))
+$(eval $(call layout_stage,trk_partition,partition,final,finish,$(PART_BUILD)/routed.odb,))
+
+# The routed and filled database
+partition-route: $(PART_BUILD)/final.odb
+.PHONY: partition-route
+
+# Layout stream
+# The routed DEF is streamed with the kit's own cell and SRAM layouts.
+PART_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(SRAM_VIEWS)/gds/$(SRAM).gds
+$(PART_BUILD)/final.gds: $(PART_BUILD)/final.odb flow/lib/merge_gds.py $(PART_GDS)
+	$(PYTHON_EXE) flow/lib/merge_gds.py --def $(PART_BUILD)/final.def $(addprefix --lef ,$(KIT_LEFS)) \
+	  $(addprefix --gds ,$(PART_GDS)) --map $(PLATFORM)/sg13g2.map --top $(PART) --out $@ \
+	  2>&1 | tee $(PART_BUILD)/logs/gds.log
+
+partition-gds: $(PART_BUILD)/final.gds
+.PHONY: partition-gds
 
 # Abstract for the top
 # Each corner's timing view is written in a session of its own, because a
 # session with several corners gives every view the slow clock-to-output.
-$(PART_BUILD)/abstract.sha: $(PART_BUILD)/placed.odb $(trk_partition_FLOW) flow/$(PART)/abstract.tcl FORCE
+$(PART_BUILD)/abstract.sha: $(PART_BUILD)/final.odb $(trk_partition_FLOW) flow/$(PART)/abstract.tcl FORCE
 	$(call stamp_inputs,$(trk_partition_ENV))
 
 $(PART_BUILD)/abstract/$(PART).lef: $(PART_BUILD)/abstract.sha
@@ -110,28 +127,37 @@ $(PART_BUILD)/%.png: $(PART_BUILD)/%.odb flow/lib/image.tcl
 
 # Early sign-off on the placed layout
 partition-early: $(PART_BUILD)/placed.odb
-	signoff run signoff/$(PART).toml --early $(PART_BUILD)/placed.def
+	signoff run -j $(THREADS) signoff/$(PART).toml --early $(PART_BUILD)/placed.def
 
-# Floorplan and scan targets of the placed layout
+# Floorplan and scan targets of the newest layout stage
 partition-check-floorplan: $(PART_BUILD)/placed.odb
-	openroad -python -exit scripts/check_floorplan.py -- $(PART) $(PART_BUILD)/placed.def $(KIT_LEFS)
+	stage=$$(ls -t $(addprefix $(PART_BUILD)/,$(addsuffix .def,placed cts routed final)) 2>/dev/null | head -1); \
+	echo "checking $$stage"; \
+	openroad -python -exit scripts/check_floorplan.py -- $(PART) $$stage $(KIT_LEFS)
 
-# Equivalence of the placed netlist, scan included, with the RTL
+# Netlist of a layout stage
+$(PART_BUILD)/%.v: $(PART_BUILD)/%.odb flow/lib/write_netlist.tcl
+	$(trk_partition_ENV) NETLIST_STAGE=$* $(PNR_RUN) flow/lib/write_netlist.tcl 2>&1 | tee $(PART_BUILD)/logs/netlist_$*.log
+
+# Equivalence of the final netlist, scan included, with the RTL
 # Scan enable is held low, and the scan outputs, which the RTL ties low, are
 # left out of the comparison.
-$(PART_BUILD)/placed.v: $(PART_BUILD)/placed.odb flow/lib/write_netlist.tcl
-	$(trk_partition_ENV) NETLIST_STAGE=placed $(PNR_RUN) flow/lib/write_netlist.tcl 2>&1 | tee $(PART_BUILD)/logs/netlist_placed.log
-
-partition-equiv: $(PART_BUILD)/placed.v $(PART_BUILD)/synth.v
+partition-equiv: $(PART_BUILD)/final.v $(PART_BUILD)/synth.v
 	$(EQUIV_RUN) --top $(PART) --folder $(PART_BUILD)/equiv --netlist $< --stages $(PART_BUILD)/synth/stages \
 	  $(addprefix --lib ,$(PART_SYNTH_LIBS)) --clock clk_core --constant scan_en=0 --remove-port scan_out \
 	  $(PART_RTL) 2>&1 | tee $(PART_BUILD)/logs/equiv.log
 
-partition-images: $(PART_BUILD)/pdn.png $(PART_BUILD)/placed.png
-partition: partition-placed partition-abstract partition-images
+# Sign-off timing of the routed block
+partition-signoff-timing: $(PART_BUILD)/final.gds
+	signoff run -j $(THREADS) signoff/$(PART).toml --only slack,electrical,clocks,sdc --out $(BUILD)/signoff-part-timing
+
+partition-images: $(PART_BUILD)/pdn.png $(PART_BUILD)/placed.png $(PART_BUILD)/final.png
+partition-final: $(PART_BUILD)/final.gds partition-abstract partition-images
+partition: partition-final
 partition-clean:
 	rm -rf $(PART_BUILD)
-.PHONY: partition-early partition-check-floorplan partition-equiv partition-images partition partition-clean
+.PHONY: partition-early partition-check-floorplan partition-equiv partition-signoff-timing partition-images \
+  partition-final partition partition-clean
 
 # Chip top and the project's own checks
 -include flow/tiller_trk.mk
@@ -140,9 +166,10 @@ partition-clean:
 .PHONY: help versions
 help:
 	@echo "Channel partition: make partition-synth, partition-floorplan, partition-pdn,"
-	@echo "  partition-placed, partition-abstract, partition-images, partition-early,"
-	@echo "  partition-check-floorplan, partition-equiv, or partition for the layout,"
-	@echo "  views and pictures"
+	@echo "  partition-placed, partition-cts, partition-route, partition-gds,"
+	@echo "  partition-abstract, partition-images, partition-early,"
+	@echo "  partition-check-floorplan, partition-equiv, partition-signoff-timing,"
+	@echo "  or partition-final for the routed layout, stream, views and pictures"
 	@echo "Tool versions: make versions"
 
 versions:

@@ -31,13 +31,44 @@ proc read_timing_views {corner} {
   }
 }
 
-# Open a saved stage for timing at one corner
-proc open_stage {stage corner sdc} {
+# Read the Liberty of several corners, one scene each
+proc read_corner_views {corners} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [dict get $::liberty $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# Open a saved stage for timing at one corner or several
+proc open_stage {stage corners sdc} {
   flow_note "read $stage"
   read_db $::build_dir/$stage.odb
-  read_timing_views $corner
+  if {[llength $corners] == 1} {
+    read_timing_views $corners
+  } else {
+    read_corner_views $corners
+  }
   read_sdc $sdc
   source $::rc_settings
+}
+
+# Pins of every instance of a macro, by pin name patterns
+proc macro_pins {master patterns} {
+  set pins {}
+  foreach cell [get_cells -hier -filter "ref_name == $master"] {
+    foreach pin [get_pins -of_objects $cell] {
+      set name [get_property $pin lib_pin_name]
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+          lappend pins $pin
+          break
+        }
+      }
+    }
+  }
+  return $pins
 }
 
 # Save a stage as ODB and DEF
@@ -70,12 +101,15 @@ proc count_masters {pattern} {
   return $count
 }
 
-# Sum the areas of standard cells and of macros, in um2
+# Sum the areas of standard cells and of macros, in um2, fill cells aside
 proc block_areas {} {
   set cells 0.0
   set macros 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    }
     set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
     if {[$master isBlock]} {
       set macros [expr {$macros + $area}]

@@ -22,15 +22,19 @@ foreach line [split $text "\n"] {
 }
 close $sink
 
-# Open the placed block at this corner alone
-read_db $build_dir/placed.odb
+# Open the routed block at this corner alone
+# The clock tree stands, so the port budgets of the constraints count from
+# the registers' mean clock arrival, and the routed parasitics come from
+# the finish stage's extraction.
+set ::clock_tree_built 1
+read_db $build_dir/final.odb
 read_timing_views $corner
 read_sdc $view_sdc
 source $rc_settings
+read_spef $build_dir/final.spef
 
 # Time scan_en as a live input, as the layout does
 unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
 
 # Timing view
 flow_note "timing view at $corner"

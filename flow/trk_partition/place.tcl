@@ -33,6 +33,13 @@ source scripts/scan_stitch.tcl
 flow_note "incremental placement with the chains"
 global_placement -incremental -timing_driven -density $place_density
 
+# Buffer the ports
+# Each port that switches gets a buffer of its own, so the top sees one
+# known load or driver at every pin whatever logic stands beside it. The
+# clock port is left to the tree, and test_mode is constant in both modes.
+flow_note "buffer the ports"
+buffer_ports
+
 # Repair slew, capacitance and fan-out
 estimate_parasitics -placement
 flow_note "repair design"

@@ -26,8 +26,10 @@ foreach {corner cells memory} {
 }
 
 # Wire parasitics
-# The per-layer RC of the kit's place-and-route platform is read at run time.
+# The per-layer RC of the kit's place-and-route platform gives the estimates,
+# and its extraction rules the routed parasitics, both read at run time.
 set rc_settings $platform_dir/setRC.tcl
+set rcx_rules $platform_dir/rcx_patterns.rules
 
 # Constraints
 # The layout is timed in the functional mode with scan_en left free, which
@@ -44,3 +46,17 @@ set dont_use {sg13g2_sighold sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_sdf*}
 # route from Metal2 up to Metal5, the block's top signal layer.
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
+
+# SRAM clock lead
+# The SRAM clock pins are clocked ahead of the registers' mean arrival, so
+# that the SRAM inputs meet their long hold time and the read gains time.
+set sram_clock_names {A_CLK A_BIST_CLK}
+set sram_clock_lead 0.6
+
+# Hold margins
+# Repair keeps a little hold slack in hand everywhere, and more at the SRAM
+# inputs, whose hold time rises steeply with the slew at the pin. The SRAM
+# margin is added to the 0.05 ns hold uncertainty of the constraints on the
+# SRAM clock pins, in the flow alone.
+set hold_margin 0.03
+set sram_hold_uncertainty [expr {0.05 + 0.1}]
