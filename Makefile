@@ -174,3 +174,21 @@ help:
 
 versions:
 	@$(TOOL_VERSIONS)
+
+# Project tests
+# The reference model's self-tests, then the four-state reset check of the
+# RTL and its deliberate fault. The testbench itself runs under sign-off.
+test:
+	python3 -m pytest -q model/test_model.py
+	$(MAKE) xcheck xcheck-fault
+
+.PHONY: test
+
+# Layout pictures for the documents, scaled from each level's final picture
+doc/img/%.png: $(BUILD)/%/final.png
+	@mkdir -p $(@D)
+	convert $< -resize 640x640 $@
+
+doc-images: doc/img/trk_partition.png doc/img/tiller_trk.png
+
+.PHONY: doc-images

@@ -474,6 +474,11 @@ follows from the area. Both are whole placement sites (0.48 um) and rows
 area of the trial, and the size that the routed partition reaches becomes a die
 area goal of the top at RTL freeze.
 
+The trial (run P1) synthesized 0.646 mm² of cells, not 0.484 mm², and
+placement grew them by 1.22 times. The outline is therefore
+(1.26 x 0.646 + 0.297) / 0.63 = 1.79 mm², or 1310.40 x 1379.70 um, and the
+routed block reaches 62.0% (run P2).
+
 Macros and pins
 ~~~~~~~~~~~~~~~
 
@@ -575,6 +580,11 @@ up to whole sites across and whole rows up (planned):
      - core + 360 um on each side (40 um for the core ring, 180 um pad cells,
        70 um bond pads and 70 um for the seal ring), 362.88 um up and down
      - 3981.12 x 3103.38 um
+
+The trial (run T1) replaced these planned sizes. Its top logic is
+0.22 mm², so arms of 200 um could not be filled along their width, and the
+arms are 100 um wide. With the routed partition 1379.70 um tall, the core
+is 3161.28 x 2906.82 um and the die 3881.28 x 3632.58 um.
 
 This leaves about 2.0 mm² of core outside the partitions and the keep-out. The
 arms take 1.0 mm² of it, the west column 0.84 mm² and the margins the rest.

@@ -63,7 +63,7 @@ xcheck-fault:
 
 # Epoch stage check
 # Functional mode, so the scan flops take their D input.
-EPOCH_PART_NETLIST ?= $(BUILD)/trk_partition/synth.v
+EPOCH_PART_NETLIST ?= $(BUILD)/trk_partition/final.v
 EPOCH_TOP_NETLIST ?= $(BUILD)/tiller_trk/synth.v $(BUILD)/trk_partition/synth.v
 EPOCH_CHANNELS ?= 6
 epoch_run = scripts/check_epoch.py $(addprefix --netlist ,$(1)) $(addprefix --liberty ,$(CHECKS_LIBERTY)) \
@@ -87,7 +87,7 @@ epoch-fault:
 
 # Scan shift simulation
 # Shift mode: test_mode and scan_en high, resets released, SPI frame closed.
-SCAN_PART_NETLIST ?= $(BUILD)/trk_partition/placed.v
+SCAN_PART_NETLIST ?= $(BUILD)/trk_partition/final.v
 SCAN_TOP_NETLIST ?= $(BUILD)/tiller_trk/placed.v $(BUILD)/trk_partition/placed.v
 SCAN_PART_CHAINS := scan_in[0]:scan_out[0] scan_in[1]:scan_out[1] scan_in[2]:scan_out[2]
 SCAN_TOP_CHAINS := sample_data[0]:irq sample_data[1]:epoch sample_data[2]:spi_miso

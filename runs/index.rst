@@ -1,0 +1,53 @@
+Runs
+====
+
+Each row is one run of a level's flow. The records below give the cause
+and fix of each run that decided something. Timing is at the slow corner
+(1.08 V, 125 C) with 5% OCV and 0.2 ns setup uncertainty, hold at the fast
+corner with 0.05 ns. Area is standard-cell area without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - P1
+     - partition
+     - c6b40ee
+     - placed
+     - +0.65
+     - 0
+     - -0.10 (no hold repair)
+     - n/a
+     - n/a
+     - 803,627
+   * - P2
+     - partition
+     - 6c5385f
+     - routed, GDS
+     - +0.493
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 812,942
+   * - T1
+     - top
+     - c2b0c32
+     - placed
+     - +0.052
+     - 0
+     - +0.164
+     - n/a
+     - n/a
+     - 268,531
+
+The records are in this folder, one file for each run named in the table.
