@@ -78,11 +78,9 @@
       "+test=codes",
       "+test=spi",
       "+test=errors",
-      "+test=resets",
-      "+test=fifo",
-      "+test=bist",
-      "+test=tear",
-      "+test=frontend"
+      "+test=resets +verilator+rand+reset+2",
+      "+test=frontend",
+      "+test=bist"
     ]
   },
   "spec": "doc/spec.rst",

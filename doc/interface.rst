@@ -217,7 +217,10 @@ every other bit. A write takes effect once bit 55 is in, and a read is issued
 once bit 23 is in. A frame cut short before that point does nothing. A read
 cut short after bit 23 is carried out and its data is lost. Bits past the end
 of a frame are ignored. Keep ``spi_cs_n`` high for at least 40 ns between
-frames, and at least 20 ns before the first rising edge of ``spi_sclk``.
+frames, and let it fall at least 20 ns before the first rising edge of
+``spi_sclk``. It may rise 1 ns after the last rising edge. A read that is
+refused (a missing channel, a channel in soft reset, ``CODE_DATA`` during
+BIST) returns VALID = 1 with zero data.
 
 One request is outstanding at a time. A frame whose request point comes while
 the previous request is still outstanding is dropped, and a read then returns

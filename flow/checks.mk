@@ -111,7 +111,16 @@ scan-shift-fault:
 	python3 tests/faults/scan_broken_chain.py $(SCAN_PART_NETLIST) $(SCAN_FAULT)/fault.v
 	$(call expect_failure,scan-shift-fault,$(call scan_run,$(SCAN_FAULT)/fault.v,$(SCAN_FAULT)) --top trk_partition $(foreach chain,$(SCAN_PART_CHAINS),--chain '$(chain)') --hold test_mode=1 --hold scan_en=1 --hold rst_n=1,$(SCAN_FAULT)/check.log,FAIL chain scan_in.*cut there)
 
-checks-faults: xcheck-fault epoch-fault scan-shift-fault
+checks-faults: xcheck-fault epoch-fault scan-shift-fault floorplan-fault
 
 .PHONY: xcheck xcheck-netlist xcheck-fault epoch-partition epoch-top epoch-fault scan-shift-partition scan-shift-top \
   scan-shift-fault checks-faults
+
+# Floorplan check against a partition with one SRAM turned
+FLOORPLAN_FAULT := $(CHECKS_BUILD)/floorplan_fault
+floorplan-fault: $(BUILD)/trk_partition/placed.odb
+	mkdir -p $(FLOORPLAN_FAULT)
+	python3 tests/faults/floorplan_flipped_sram.py $(BUILD)/trk_partition/placed.def $(FLOORPLAN_FAULT)/placed.def
+	$(call expect_failure,floorplan-fault,openroad -python -exit scripts/check_floorplan.py -- trk_partition $(FLOORPLAN_FAULT)/placed.def $(KIT_LEFS),$(FLOORPLAN_FAULT)/check.log,FAIL .*is flush with neither|FAIL .*north row is R0)
+
+.PHONY: floorplan-fault

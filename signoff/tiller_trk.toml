@@ -44,3 +44,8 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 [[timing.macro_pin]]
 name = ["u_pad_irq.u_cell/pad", "u_pad_epoch.u_cell/pad", "u_pad_spi_miso.u_cell/pad"]
 reason = "the board load of 10 pF exceeds the pad's 2.63 pF Liberty limit but lies within its 30 pF tables"
+
+# A stuck data bit in every code SRAM, which the memory BIST must report
+[[fault]]
+patch = "tests/faults/sram_stuck_bit.patch"
+fails = "bench"
