@@ -31,8 +31,9 @@ sign-off runs are still open. `signoff/pending` lists every open item.
 | Die | 3980 x 3090 um planned | 3881.28 x 3632.58 um | T1, c2b0c32 |
 | Router DRC, antennas, partition | none | 0, 0 | P2, 6c5385f |
 | DRC and LVS decks, partition | clean | clean (extra rules included) | P2, 6c5385f |
-| Epoch strobe to dump registers | 4 stages, all channels | 4 stages, 6 of 6 channels in the partition netlist, 24 of 24 in the synthesized chip | `make epoch-partition`, `make epoch-top` |
-| Throughput | 24 samples per core cycle | 24.000 in the bench's workload run | bench `test=workload` |
+| Epoch strobe to dump registers | 4 stages, all channels | 4 stages in 6 of 6 channels of the routed partition netlist, 24 of 24 in the synthesized chip | `make epoch-partition`, `make epoch-top`, f5d29ed |
+| Throughput | 24 samples per core cycle | 24.000 in the bench's workload run | bench `test=workload`, f5d29ed |
+| Testbench under the sign-off command | every run passes | 7 of 7 runs pass at both levels | f5d29ed |
 | Static IR drop | 0.4% partition, 1.2% top | not measured yet | |
 | Current density | under 70% of the LEF limits | not measured yet | |
 
