@@ -50,4 +50,5 @@ corner with 0.05 ns. Area is standard-cell area without fill.
      - n/a
      - 268,531
 
-The records are in this folder, one file for each run named in the table.
+The first mutant run of the top (M1) has its own record. The records are in
+this folder, one file for each run named in the table.
