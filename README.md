@@ -88,9 +88,10 @@ continuous integration runs.
 
 - `N_CHANNELS` stays at 6. Five channels would come nearer the planned
   27,000 cells but would give 20 channels, below the 24 of the specification.
-- The sign-off command's function checks on netlists (gatesim, coverage,
-  mutants), power, IR drop, crossings, structure and equivalence have not
-  run at either level; the current-density and flat-timing scripts are not
+- The first mutants run of the top caught 17 of 30 and 6 of 20 (run M1),
+  below the bars, because the bench compares only some channels in full.
+- The sign-off command's gatesim, coverage, power, IR drop, crossings,
+  structure and equivalence checks have not run at either level; the current-density and flat-timing scripts are not
   written yet.
 - The top's clock tree balance against the partitions (0.2 ns), its scan
   chains through its own flops, seal ring and fill are in progress.
