@@ -36,15 +36,19 @@ set sample_inputs [get_ports sample_data*]
 set_input_delay -clock clk_sample -max 6.0 $sample_inputs
 set_input_delay -clock clk_sample -min 1.0 $sample_inputs
 
-# Scan chain inputs
-# sample_data[2:0] also feed the first partition's scan inputs, which take
-# data only while scan_en is high. The partition's timing view cannot see
-# the low scan_en of this mode, so these paths get a loose bound in place of
-# that case analysis, and no hold check.
-set chain_inputs [get_ports {sample_data[0] sample_data[1] sample_data[2]}]
-set chain_heads [get_pins u_part_nw/scan_in*]
-set_max_delay 10.0 -from $chain_inputs -to $chain_heads
-set_false_path -hold -from $chain_inputs -to $chain_heads
+# Scan inputs before stitching
+# Until the layout stitches the top's own chains, sample_data[2:0] drive the
+# first partition's scan inputs straight, which take data only while scan_en
+# is high. The partition's timing view cannot see the low scan_en of this
+# mode, so until then these paths get a loose bound and no hold check.
+# Stitching puts the top's flops and lockup latches in between, and the
+# bound then goes, because it would match no path.
+if {[llength [get_cells -quiet scan_lockup_*]] == 0} {
+  set chain_inputs [get_ports {sample_data[0] sample_data[1] sample_data[2]}]
+  set chain_heads [get_pins u_part_nw/scan_in*]
+  set_max_delay 10.0 -from $chain_inputs -to $chain_heads
+  set_false_path -hold -from $chain_inputs -to $chain_heads
+}
 
 # SPI interface, mode 0
 # The host launches MOSI and the falling edge of CS_N on the falling edge of

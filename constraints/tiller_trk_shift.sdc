@@ -5,13 +5,25 @@
 # muxes put it on the sample and SPI trees too, so every register shifts on
 # this one clock and sample_clk and spi_sclk stay unused.
 create_clock -name clk_core -period 40.0 [get_ports clk_core]
-set_clock_uncertainty -setup 0.2 [get_clocks clk_core]
-set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
 # Test controls
 # Test mode is high throughout scan. Every asynchronous reset then comes
 # straight from rst_n, past the reset synchronizers and soft resets.
 set_case_analysis 1 [get_ports test_mode]
+
+# Sample and SPI trees
+# In test mode the test clock muxes pass clk_core to the sample and SPI
+# trees, which are timed as clocks of their own, each with its own mean
+# arrival. The tree builder stops on a clock created on a mux output, so
+# these clocks exist only once the trees are built.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  create_generated_clock -name clk_sample_shift -combinational \
+    -source [get_pins u_clock_mux_sample.u_cell/A1] [get_pins u_clock_mux_sample.u_cell/X]
+  create_generated_clock -name clk_spi_shift -combinational \
+    -source [get_pins u_clock_mux_spi.u_cell/A1] [get_pins u_clock_mux_spi.u_cell/X]
+}
+set_clock_uncertainty -setup 0.2 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # Board
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]

@@ -54,19 +54,24 @@ top-synth: $(TOP_BUILD)/synth.v
 
 # Layout stages
 # Floorplan with the pad ring, partitions, keep-out, scan swap and regions,
-# then the grid and placement. The clock tree and routing follow placed.odb.
+# then the grid, placement, the top's own scan chains, the clock trees,
+# routing and the finished database with its fill cells.
 $(eval $(call layout_stage,tiller_trk,top,floorplan,floorplan,$(TOP_BUILD)/synth.v,scripts/scan_swap.tcl))
 $(eval $(call layout_stage,tiller_trk,top,pdn,pdn,$(TOP_BUILD)/floorplan.odb,))
 $(eval $(call layout_stage,tiller_trk,top,placed,place,$(TOP_BUILD)/pdn.odb,))
+$(eval $(call layout_stage,tiller_trk,top,scan,scan,$(TOP_BUILD)/placed.odb,))
+$(eval $(call layout_stage,tiller_trk,top,cts,clock,$(TOP_BUILD)/scan.odb,))
+$(eval $(call layout_stage,tiller_trk,top,route,route,$(TOP_BUILD)/cts.odb,))
+$(eval $(call layout_stage,tiller_trk,top,final,finish,$(TOP_BUILD)/route.odb,))
 
 # Pictures
 $(TOP_BUILD)/%.png: $(TOP_BUILD)/%.odb flow/lib/image.tcl
 	QT_QPA_PLATFORM=offscreen BLOCK_BUILD=$(TOP_BUILD) IMAGE_STAGE=$* LEF_FILES="$(TOP_LEFS)" \
 	  openroad -exit -no_splash flow/lib/image.tcl 2>&1 | tee $(TOP_BUILD)/logs/image_$*.log
 
-# Early sign-off on the placed layout
-top-early: $(TOP_BUILD)/placed.odb
-	signoff run signoff/$(TOP).toml --early $(TOP_BUILD)/placed.def
+# Early sign-off on the placed layout with the top's chains stitched
+top-early: $(TOP_BUILD)/scan.odb
+	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(TOP_BUILD)/scan.def
 
 # Floorplan and scan targets of the placed layout
 top-check-floorplan: $(TOP_BUILD)/placed.odb
@@ -76,9 +81,71 @@ top-check-floorplan: $(TOP_BUILD)/placed.odb
 $(TOP_BUILD)/placed.v: $(TOP_BUILD)/placed.odb flow/lib/write_netlist.tcl
 	$(tiller_trk_ENV) NETLIST_STAGE=placed $(PNR_RUN) flow/lib/write_netlist.tcl 2>&1 | tee $(TOP_BUILD)/logs/netlist_placed.log
 
-top-images: $(TOP_BUILD)/pdn.png $(TOP_BUILD)/placed.png
-top: top-placed top-images
+# Finished database
+# The finish stage writes the netlist and parasitics with the database, and
+# the picture shows the cells, pads and partitions without signal wires.
+top-final: $(TOP_BUILD)/final.png
+
+# Chip layout
+# The routed chip is streamed with the layouts of the cells, pads, bond pads
+# and partitions (the SRAMs come inside the partition's own layout). The
+# kit's seal ring goes round the die, and no-fill shapes then cover the
+# keep-out on every filled layer. The fill is the project's own, in tiles
+# with one process per metal layer, because the kit's fill script had not
+# ended its Activ step after half an hour and 37 GB, nor its metal step
+# after 25 minutes, on this die.
+TOP_GDS_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds \
+  $(PLATFORM)/gds/bondpad_70x70.gds $(PART_BUILD)/final.gds
+KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+
+# The stream reader takes relative LEF paths from the DEF's folder, so every
+# path is made absolute.
+$(TOP_BUILD)/merged.gds: $(TOP_BUILD)/final.odb flow/lib/merge_gds.py $(TOP_LEFS) $(TOP_GDS_LIBS)
+	$(PYTHON_EXE) flow/lib/merge_gds.py --def $(TOP_BUILD)/final.def $(addprefix --lef ,$(abspath $(TOP_LEFS))) \
+	  $(addprefix --gds ,$(TOP_GDS_LIBS)) --map $(PLATFORM)/sg13g2.map --top $(TOP) --out $@ \
+	  2>&1 | tee $(TOP_BUILD)/logs/gds_merge.log
+
+# The seal ring's script takes the die's height as its width.
+$(TOP_BUILD)/sealed.gds: $(TOP_BUILD)/merged.gds
+	read width height <<< "$$(sed -n 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) \([0-9]*\) ) ;/\1 \2/p' $(TOP_BUILD)/final.def)"; \
+	$(KLAYOUT_KIT) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py \
+	  -rd width=$$(echo "$$height / 1000" | bc -l) -rd height=$$(echo "$$width / 1000" | bc -l) \
+	  -rd input=$< -rd output=$@ 2>&1 | tee $(TOP_BUILD)/logs/gds_seal.log
+
+$(TOP_BUILD)/nofill.gds: $(TOP_BUILD)/sealed.gds flow/tiller_trk/nofill.py
+	$(PYTHON_EXE) flow/tiller_trk/nofill.py --gds $< --def $(TOP_BUILD)/final.def --out $@ \
+	  2>&1 | tee $(TOP_BUILD)/logs/gds_nofill.log
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/nofill.gds flow/tiller_trk/fill.py scripts/check_fill.py
+	$(PYTHON_EXE) flow/tiller_trk/fill.py --gds $< --out $@ --processes $(THREADS) 2>&1 | tee $(TOP_BUILD)/logs/gds_fill.log
+	$(PYTHON_EXE) scripts/check_fill.py --gds $@ --def $(TOP_BUILD)/final.def | tee $(TOP_BUILD)/logs/check_fill.log
+
+top-gds: $(TOP_BUILD)/final.gds
+
+# Fill in the keep-out
+# The check must fail on a layout filled without the no-fill shapes.
+top-check-fill: $(TOP_BUILD)/final.gds
+	$(PYTHON_EXE) scripts/check_fill.py --gds $< --def $(TOP_BUILD)/final.def
+
+$(TOP_BUILD)/fault/filled.gds: $(TOP_BUILD)/sealed.gds flow/tiller_trk/fill.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/tiller_trk/fill.py --gds $< --out $@ --processes $(THREADS) 2>&1 | tee $(TOP_BUILD)/fault/fill.log
+
+top-check-fill-fault: $(TOP_BUILD)/fault/filled.gds
+	$(call expect_failure,top-check-fill-fault,$(PYTHON_EXE) scripts/check_fill.py --gds $< --def $(TOP_BUILD)/final.def,$(TOP_BUILD)/fault/check_fill.log,FAIL +[A-Za-z0-9]+ +[1-9][0-9]* fill shapes in the keep-out)
+
+# Sign-off timing of the routed top
+top-signoff-timing: $(TOP_BUILD)/final.odb
+	signoff run signoff/$(TOP).toml -j $(THREADS) --only slack,electrical,clocks,sdc,constrained,exceptions \
+	  --out $(BUILD)/signoff-top-timing
+
+top-images: $(TOP_BUILD)/pdn.png $(TOP_BUILD)/placed.png $(TOP_BUILD)/final.png
+top: top-final top-gds top-images
 top-clean:
-	rm -rf $(TOP_BUILD)/synth $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/*.sha \
-	  $(TOP_BUILD)/*.odb $(TOP_BUILD)/*.def $(TOP_BUILD)/*.png $(TOP_BUILD)/*.v
-.PHONY: top-early top-check-floorplan top-images top top-clean
+	rm -rf $(TOP_BUILD)/synth $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/fault $(TOP_BUILD)/*.sha \
+	  $(TOP_BUILD)/*.odb $(TOP_BUILD)/*.def $(TOP_BUILD)/*.png $(TOP_BUILD)/*.v $(TOP_BUILD)/*.spef \
+	  $(TOP_BUILD)/*.gds
+.PHONY: top-early top-check-floorplan top-final top-gds top-check-fill top-check-fill-fault \
+  top-signoff-timing top-images top top-clean

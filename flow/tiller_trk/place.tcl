@@ -41,10 +41,27 @@ run_hook global_place_pre
 flow_note "global placement"
 global_placement -timing_driven -density $place_density
 
+# Release the placement regions
+# The regions have put each unit in its place. Repair, clock tree and hold
+# buffers join no region, and the strips of the vertical arm cover its whole
+# width, so the regions are taken off before any cell is added. Otherwise
+# every new cell of the arm is legalized out into the horizontal arm.
+foreach group [$chip getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$chip getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # Repair slew, capacitance and fan-out
+# test_mode is held constant in both modes, and repair leaves the nets of
+# constants alone. Its pad must still drive the whole fan-out within the
+# slew limit, so the case analysis is lifted while repair runs.
 estimate_parasitics -placement
 flow_note "repair design"
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 
 # Legalize
 flow_note "detailed placement"
