@@ -69,18 +69,18 @@ EPOCH_CHANNELS ?= 6
 epoch_run = scripts/check_epoch.py $(addprefix --netlist ,$(1)) $(addprefix --liberty ,$(CHECKS_LIBERTY)) \
   --hold scan_en=0 --hold test_mode=0
 
-epoch-partition:
+epoch-partition: $(EPOCH_PART_NETLIST)
 	$(call epoch_run,$(EPOCH_PART_NETLIST)) --top trk_partition --start-port epoch_strobe \
 	  --channels $(EPOCH_CHANNELS)
 
-epoch-top:
+epoch-top: $(EPOCH_TOP_NETLIST)
 	$(call epoch_run,$(EPOCH_TOP_NETLIST)) --top tiller_trk --start-register 'u_timebase[./]epoch_strobe\b' \
 	  --channels $$(( 4 * $(EPOCH_CHANNELS) )) --partitions 4
 
 # Add one stage to channel 3 of the partition netlist
 EPOCH_FAULT := $(CHECKS_BUILD)/epoch_fault
 
-epoch-fault:
+epoch-fault: $(EPOCH_PART_NETLIST)
 	mkdir -p $(EPOCH_FAULT)
 	python3 tests/faults/epoch_extra_stage.py $(EPOCH_PART_NETLIST) $(EPOCH_FAULT)/fault.v
 	$(call expect_failure,epoch-fault,$(call epoch_run,$(EPOCH_FAULT)/fault.v) --top trk_partition --start-port epoch_strobe --channels $(EPOCH_CHANNELS),$(EPOCH_FAULT)/check.log,FAIL g_chan\[3\][^ ]*u_dump_gate[^ ]*: enabled by stage 5)
@@ -95,18 +95,18 @@ scan_run = scripts/scan_shift/scan_shift.py $(addprefix --netlist ,$(1)) $(addpr
   $(addprefix --model ,$(CHECKS_MODELS)) --clock clk_core --period 40 --work $(2) \
   --simulate "$(call CHECK_SIM,scan_shift_tb,$(2)/files.f)"
 
-scan-shift-partition:
+scan-shift-partition: $(SCAN_PART_NETLIST)
 	$(call scan_run,$(SCAN_PART_NETLIST),$(CHECKS_BUILD)/scan_partition) --top trk_partition \
 	  $(foreach chain,$(SCAN_PART_CHAINS),--chain '$(chain)') --hold test_mode=1 --hold scan_en=1 --hold rst_n=1
 
-scan-shift-top:
+scan-shift-top: $(SCAN_TOP_NETLIST)
 	$(call scan_run,$(SCAN_TOP_NETLIST),$(CHECKS_BUILD)/scan_top) --top tiller_trk \
 	  $(foreach chain,$(SCAN_TOP_CHAINS),--chain '$(chain)') --hold test_mode=1 --hold scan_en=1 --hold rst_n=1 --hold spi_cs_n=1
 
 # Tie one scan input of the partition netlist low
 SCAN_FAULT := $(CHECKS_BUILD)/scan_fault
 
-scan-shift-fault:
+scan-shift-fault: $(SCAN_PART_NETLIST)
 	mkdir -p $(SCAN_FAULT)
 	python3 tests/faults/scan_broken_chain.py $(SCAN_PART_NETLIST) $(SCAN_FAULT)/fault.v
 	$(call expect_failure,scan-shift-fault,$(call scan_run,$(SCAN_FAULT)/fault.v,$(SCAN_FAULT)) --top trk_partition $(foreach chain,$(SCAN_PART_CHAINS),--chain '$(chain)') --hold test_mode=1 --hold scan_en=1 --hold rst_n=1,$(SCAN_FAULT)/check.log,FAIL chain scan_in.*cut there)
