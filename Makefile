@@ -162,6 +162,8 @@ partition-clean:
 # Chip top and the project's own checks
 -include flow/tiller_trk.mk
 -include flow/checks.mk
+-include flow/power.mk
+-include flow/flat.mk
 
 .PHONY: help versions
 help:
