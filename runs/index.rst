@@ -39,6 +39,16 @@ corner with 0.05 ns. Area is standard-cell area without fill.
      - 0
      - 0
      - 812,942
+   * - P3
+     - partition
+     - 0c32c21
+     - whole sign-off run
+     - +0.493
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 812,942
    * - T1
      - top
      - c2b0c32

@@ -48,3 +48,8 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 role = "fast"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# A stuck data bit in every code SRAM, which the memory BIST must report
+[[fault]]
+patch = "tests/faults/sram_stuck_bit.patch"
+fails = "bench"
