@@ -9,6 +9,8 @@ CHECKS_SRAM := RM_IHPSG13_1P_256x32_c2_bm_bist
 CHECKS_LIBERTY := $(CHECKS_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(CHECKS_KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $(CHECKS_KIT)/sg13g2_sram/lib/$(CHECKS_SRAM)_slow_1p08V_125C.lib
+# Cells of the pad ring with a layout and no function
+CHECKS_PHYSICAL := bondpad_70x70 sg13g2_Corner 'sg13g2_Filler[0-9]+'
 CHECKS_MODELS := $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(CHECKS_KIT)/sg13g2_io/verilog/sg13g2_io.v \
@@ -64,10 +66,10 @@ xcheck-fault:
 # Epoch stage check
 # Functional mode, so the scan flops take their D input.
 EPOCH_PART_NETLIST ?= $(BUILD)/trk_partition/final.v
-EPOCH_TOP_NETLIST ?= $(BUILD)/tiller_trk/synth.v $(BUILD)/trk_partition/synth.v
+EPOCH_TOP_NETLIST ?= $(BUILD)/tiller_trk/final.v $(BUILD)/trk_partition/final.v
 EPOCH_CHANNELS ?= 6
 epoch_run = scripts/check_epoch.py $(addprefix --netlist ,$(1)) $(addprefix --liberty ,$(CHECKS_LIBERTY)) \
-  --hold scan_en=0 --hold test_mode=0
+  $(addprefix --physical ,$(CHECKS_PHYSICAL)) --hold scan_en=0 --hold test_mode=0
 
 epoch-partition: $(EPOCH_PART_NETLIST)
 	$(call epoch_run,$(EPOCH_PART_NETLIST)) --top trk_partition --start-port epoch_strobe \
@@ -88,10 +90,11 @@ epoch-fault: $(EPOCH_PART_NETLIST)
 # Scan shift simulation
 # Shift mode: test_mode and scan_en high, resets released, SPI frame closed.
 SCAN_PART_NETLIST ?= $(BUILD)/trk_partition/final.v
-SCAN_TOP_NETLIST ?= $(BUILD)/tiller_trk/placed.v $(BUILD)/trk_partition/placed.v
+SCAN_TOP_NETLIST ?= $(BUILD)/tiller_trk/final.v $(BUILD)/trk_partition/final.v
 SCAN_PART_CHAINS := scan_in[0]:scan_out[0] scan_in[1]:scan_out[1] scan_in[2]:scan_out[2]
 SCAN_TOP_CHAINS := sample_data[0]:irq sample_data[1]:epoch sample_data[2]:spi_miso
 scan_run = scripts/scan_shift/scan_shift.py $(addprefix --netlist ,$(1)) $(addprefix --liberty ,$(CHECKS_LIBERTY)) \
+  $(addprefix --physical ,$(CHECKS_PHYSICAL)) \
   $(addprefix --model ,$(CHECKS_MODELS)) --clock clk_core --period 40 --work $(2) \
   --simulate "$(call CHECK_SIM,scan_shift_tb,$(2)/files.f)"
 

@@ -138,6 +138,8 @@ def main():
     parser.add_argument("--netlist", action="append", required=True, help="gate-level Verilog, repeated")
     parser.add_argument("--liberty", action="append", required=True, help="cell library, repeated")
     parser.add_argument("--top", required=True)
+    parser.add_argument("--physical", action="append", default=[],
+                        help="regular expression of cells without a function, such as bond pads, repeated")
     parser.add_argument("--start-register", help="regular expression of the timebase strobe register")
     parser.add_argument("--start-port", help="input port that carries stage 2 (partition level)")
     parser.add_argument("--channels", type=int, required=True, help="channels in the netlist")
@@ -162,7 +164,7 @@ def main():
             finish()
     netlist.progress(f"check_epoch: reading {', '.join(args.netlist)}")
     try:
-        design = netlist.load_design(args.netlist, args.liberty, args.top)
+        design = netlist.load_design(args.netlist, args.liberty, args.top, args.physical)
     except netlist.NetlistError as error:
         result(False, f"netlist read: {error}")
         finish()

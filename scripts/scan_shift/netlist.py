@@ -777,7 +777,7 @@ CONSTX = 2
 class Design:
     """The netlist flattened into leaf cells joined by nets (integers)."""
 
-    def __init__(self, modules, library, top):
+    def __init__(self, modules, library, top, physical=()):
         if top not in modules:
             raise NetlistError(f"top module {top} is not in the netlist")
         self.library = library
@@ -788,6 +788,7 @@ class Design:
         self.ports = {}          # port bit name -> (direction, net)
         self.net_names = {}
         self._black = set()
+        self._physical = [re.compile(pattern) for pattern in physical]
         self._flatten(modules, modules[top], "", None)
         self._finish()
 
@@ -869,6 +870,8 @@ class Design:
                 self._flatten(modules, child, path + ".", actuals)
                 continue
             cell = self.library.cells.get(cell_name)
+            if cell is None and any(pattern.fullmatch(cell_name) for pattern in self._physical):
+                continue
             if cell is None:
                 self._black.add(cell_name)
                 continue
@@ -984,10 +987,10 @@ def relevant_inputs(function, constants):
     return result
 
 
-def load_design(netlists, liberties, top):
+def load_design(netlists, liberties, top, physical=()):
     library = Library(liberties)
     modules = read_verilog(netlists)
-    return Design(modules, library, top)
+    return Design(modules, library, top, physical)
 
 
 def progress(message):

@@ -226,6 +226,8 @@ def main():
     parser.add_argument("--liberty", action="append", required=True, help="cell library, repeated")
     parser.add_argument("--model", action="append", default=[], help="cell model for the simulation, repeated")
     parser.add_argument("--top", required=True)
+    parser.add_argument("--physical", action="append", default=[],
+                        help="regular expression of cells without a function, such as bond pads, repeated")
     parser.add_argument("--chain", action="append", required=True, metavar="IN:OUT",
                         help="scan input and output port of one chain, repeated")
     parser.add_argument("--hold", action="append", default=[], metavar="PORT=VALUE",
@@ -250,7 +252,7 @@ def main():
     netlist.progress(f"scan_shift: reading {', '.join(args.netlist)}")
     try:
         modules = netlist.read_verilog(args.netlist)
-        design = netlist.Design(modules, netlist.Library(args.liberty), args.top)
+        design = netlist.Design(modules, netlist.Library(args.liberty), args.top, args.physical)
     except netlist.NetlistError as error:
         result(False, f"netlist read: {error}")
         finish()
