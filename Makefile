@@ -151,12 +151,20 @@ partition-equiv: $(PART_BUILD)/final.v $(PART_BUILD)/synth.v
 partition-signoff-timing: $(PART_BUILD)/final.gds
 	signoff run -j $(THREADS) signoff/$(PART).toml --only slack,electrical,clocks,sdc --out $(BUILD)/signoff-part-timing
 
+# Sign-off checks of a routed flow
+# Timing, constraints, macros, grid, routing and antennas, as continuous
+# integration runs them on each landing. DRC, LVS and the function checks on
+# netlists are left to the whole run.
+FLOW_CHECKS := slack,electrical,clocks,sdc,constrained,exceptions,placement,macros,grid,routing,antenna
+partition-signoff-flow: $(PART_BUILD)/final.gds
+	signoff run -j $(THREADS) signoff/$(PART).toml --only $(FLOW_CHECKS) --out $(BUILD)/signoff-part-flow
+
 partition-images: $(PART_BUILD)/pdn.png $(PART_BUILD)/placed.png $(PART_BUILD)/final.png
 partition-final: $(PART_BUILD)/final.gds partition-abstract partition-images
 partition: partition-final
 partition-clean:
 	rm -rf $(PART_BUILD)
-.PHONY: partition-early partition-check-floorplan partition-equiv partition-signoff-timing partition-images \
+.PHONY: partition-early partition-check-floorplan partition-equiv partition-signoff-timing partition-signoff-flow partition-images \
   partition-final partition partition-clean
 
 # Chip top and the project's own checks

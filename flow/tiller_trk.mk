@@ -141,6 +141,9 @@ top-signoff-timing: $(TOP_BUILD)/final.odb
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only slack,electrical,clocks,sdc,constrained,exceptions \
 	  --out $(BUILD)/signoff-top-timing
 
+top-signoff-flow: $(TOP_BUILD)/final.gds
+	signoff run signoff/$(TOP).toml -j $(THREADS) --only $(FLOW_CHECKS) --out $(BUILD)/signoff-top-flow
+
 top-images: $(TOP_BUILD)/pdn.png $(TOP_BUILD)/placed.png $(TOP_BUILD)/final.png
 top: top-final top-gds top-images
 top-clean:
@@ -148,4 +151,29 @@ top-clean:
 	  $(TOP_BUILD)/*.odb $(TOP_BUILD)/*.def $(TOP_BUILD)/*.png $(TOP_BUILD)/*.v $(TOP_BUILD)/*.spef \
 	  $(TOP_BUILD)/*.gds
 .PHONY: top-early top-check-floorplan top-final top-gds top-check-fill top-check-fill-fault \
-  top-signoff-timing top-images top top-clean
+  top-signoff-timing top-signoff-flow top-images top top-clean
+
+# Equivalence of the final netlist with the RTL
+# The partitions are compared at their pins through their timing view. Test
+# mode and scan enable are held low, so the test muxes pass the functional
+# outputs. The signal pads are read as buffers, so that these two constants
+# reach the core through their pads.
+TOP_EQUIV_OPTIONS = --top $(TOP) --stages $(TOP_BUILD)/synth/stages $(addprefix --lib ,$(TOP_SYNTH_LIBS)) \
+  --clock clk_core --clock sample_clk --clock spi_sclk --constant scan_en=0 --constant test_mode=0 \
+  --pad-cell sg13g2_IOPadIn:pad:p2c --pad-cell sg13g2_IOPadOut30mA:c2p:pad --drop-cell bondpad_70x70 \
+  --tie-pin "scan_in=3'b000"
+
+top-equiv: $(TOP_BUILD)/final.v $(TOP_BUILD)/synth.v
+	$(EQUIV_RUN) $(TOP_EQUIV_OPTIONS) --folder $(TOP_BUILD)/equiv --netlist $< $(TOP_RTL) \
+	  2>&1 | tee $(TOP_BUILD)/logs/equiv.log
+
+# The check must fail on a final netlist with one gate of the register bus
+# master changed.
+TOP_EQUIV_FAULT := $(TOP_BUILD)/equiv_fault
+
+top-equiv-fault: $(TOP_BUILD)/final.v $(TOP_BUILD)/synth.v tests/faults/equiv_changed_gate.py
+	@mkdir -p $(TOP_EQUIV_FAULT)
+	python3 tests/faults/equiv_changed_gate.py $< $(TOP_EQUIV_FAULT)/final.v
+	$(call expect_failure,top-equiv-fault,$(EQUIV_RUN) $(TOP_EQUIV_OPTIONS) --folder $(TOP_EQUIV_FAULT)/check \
+	  --netlist $(TOP_EQUIV_FAULT)/final.v $(TOP_RTL),$(TOP_EQUIV_FAULT)/equiv.log,equiv: $(TOP) differs at u_part_nw\.reg_wdata\[1\])
+.PHONY: top-equiv top-equiv-fault
