@@ -105,8 +105,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {$previous_flop ne "" && $tree ne $previous_tree} {
       set latch [odb::dbInst_create $scan_block $latch_master "scan_lockup_$latch_count"]
       set tie [odb::dbInst_create $scan_block $tie_master "scan_lockup_tie_$latch_count"]
-      set tie_net [odb::dbNet_create $scan_block "scan_lockup_tie_$latch_count"]
-      set latch_net [odb::dbNet_create $scan_block "scan_lockup_$latch_count"]
+      set tie_net [odb::dbNet_create $scan_block "scan_lockup_tie_${latch_count}_hi"]
+      set latch_net [odb::dbNet_create $scan_block "scan_lockup_${latch_count}_q"]
       [$tie findITerm L_HI] connect $tie_net
       [$latch findITerm RESET_B] connect $tie_net
       [$latch findITerm GATE_N] connect [[$previous_flop findITerm CLK] getNet]

@@ -14,6 +14,8 @@ name = "trk_partition"
 lef = "build/trk_partition/abstract/trk_partition.lef"
 gds = "build/trk_partition/final.gds"
 lib = { slow = "build/trk_partition/abstract/trk_partition_slow.lib", fast = "build/trk_partition/abstract/trk_partition_fast.lib", typical = "build/trk_partition/abstract/trk_partition_typ.lib" }
+# Gate-level runs of the top simulate the routed partition netlist
+model = ["build/trk_partition/final.v"]
 
 [[mode]]
 name = "func"
@@ -49,3 +51,102 @@ reason = "the board load of 10 pF exceeds the pad's 2.63 pF Liberty limit but li
 [[fault]]
 patch = "tests/faults/sram_stuck_bit.patch"
 fails = "bench"
+
+# The pad ring's cells and bond pads have no LEF among the kit's default views
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+
+# Scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan chain passes a lockup latch where it leaves one clock tree for another, so that shift holds across the skew between the trees"
+
+# Test mode resets and static inputs
+# In test mode rst_n reaches every register straight, past the reset
+# synchronizers and soft resets, and the tester holds it high through a shift.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test mode takes every asynchronous reset straight from rst_n, which the tester holds high for the whole shift, so no register leaves reset during it"
+
+[[crossing]]
+scheme = "static"
+from = ["spi_mosi"]
+modes = ["shift"]
+reason = "in shift the SPI registers load their scan inputs, and the tester holds spi_mosi steady"
+
+# Chip reset
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_spi.*"]
+modes = ["func"]
+reason = "rst_n is released while spi_cs_n is high, so the frame logic stays in reset and every SPI handshake register, the acknowledge synchronizer included, has its reset value at its input and keeps it on a spi_sclk edge near the release"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the chip reset is released to the core and sample clocks through two-stage reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_top_regs.fe_reset"]
+modes = ["func"]
+reason = "FE_RESET is a core register that resets the sample domain through that domain's reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["spi_cs_n"]
+modes = ["func"]
+reason = "the SPI frame logic is reset while spi_cs_n is high and released directly by its falling edge, which the constraints time as a recovery check against the first rising edge of spi_sclk"
+
+# Sample FIFO
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.write_gray", "u_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers, one bit changing at a time, each bit through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.overflow"]
+reason = "sticky overflow flag of the write side, a level that stays set until a front-end reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.storage"]
+reason = "a FIFO word is read only once the synchronized write pointer shows it written, at least two core cycles earlier"
+
+# SPI request and acknowledge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_spi.request_toggle", "u_reg_master.ack_toggle"]
+reason = "request and acknowledge toggles of the SPI handshake, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spi.request_write", "u_spi.request_address", "u_spi.request_wdata"]
+reason = "the SPI holding register is loaded before the request toggle flips and stays until the acknowledge returns, and the core copies it only when the synchronized toggle differs from its acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_master.response_rdata"]
+reason = "the read data is held from the acknowledge toggle until the next request, and the SPI side loads it only once the synchronized acknowledge matches its request"
+
+# Scan chain into the partitions
+[[crossing]]
+scheme = "static"
+from = ["scan_lockup_*"]
+to = ["u_part_nw.scan_in"]
+reason = "the partition's scan inputs are read only while scan_en is high, and functional mode holds scan_en low"
+
+# Scan stitched in the layout
+[[inserted]]
+hold = { scan_en = 0, "u_part_nw/scan_in*" = 0 }
+stage = "layout"
+reason = "the top's own flops become scan flops and join the chains after placement, between sample_data[2:0] and the first partition's scan_in, which the partition reads only while scan_en is high"

@@ -374,6 +374,32 @@ foreach inst [$chip getInsts] {
 }
 place_io_terminals $bond_pins
 
+# Declare each terminal on TopMetal1 of its bond pad
+# The terminals land on the pad's TopMetal2 shape, which is above the
+# signal layers. The bond pad stacks every metal from Metal2 up, so its
+# TopMetal1 shape below serves as the pin.
+set terminal_layer [[ord::get_db_tech] findLayer TopMetal1]
+foreach bterm [$chip getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    set shapes {}
+    foreach box [$bpin getBoxes] {
+      lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set pin [odb::dbBPin_create $bterm]
+    foreach shape $shapes {
+      lassign $shape layer x0 y0 x1 y1
+      if {$layer eq "TopMetal2"} {
+        odb::dbBox_create $pin $terminal_layer $x0 $y0 $x1 $y1
+      } else {
+        odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
+      }
+    }
+    $pin setPlacementStatus $status
+  }
+}
+
 # Report the floorplan
 set partition_area [expr {4 * $part_w * $part_h}]
 set core_area [expr {$core_w * $core_h}]

@@ -169,8 +169,8 @@ proc lockup_latch {data_net launching_flop} {
   incr ::latch_count
   set latch [odb::dbInst_create $::chip $::latch_master "scan_lockup_$number"]
   set tie [odb::dbInst_create $::chip $::tie_master "scan_lockup_tie_$number"]
-  set tie_net [odb::dbNet_create $::chip "scan_lockup_tie_$number"]
-  set latch_net [odb::dbNet_create $::chip "scan_lockup_$number"]
+  set tie_net [odb::dbNet_create $::chip "scan_lockup_tie_${number}_hi"]
+  set latch_net [odb::dbNet_create $::chip "scan_lockup_${number}_q"]
   [$tie findITerm L_HI] connect $tie_net
   [$latch findITerm RESET_B] connect $tie_net
   [$latch findITerm GATE_N] connect [[$launching_flop findITerm CLK] getNet]
