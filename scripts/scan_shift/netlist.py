@@ -789,6 +789,7 @@ class Design:
         self.net_names = {}
         self._black = set()
         self._physical = [re.compile(pattern) for pattern in physical]
+        self.physical_cells = {}  # cell name -> pin names, for cells left out
         self._flatten(modules, modules[top], "", None)
         self._finish()
 
@@ -871,6 +872,8 @@ class Design:
                 continue
             cell = self.library.cells.get(cell_name)
             if cell is None and any(pattern.fullmatch(cell_name) for pattern in self._physical):
+                pins = connections if isinstance(connections, dict) else {}
+                self.physical_cells.setdefault(cell_name, set()).update(pins)
                 continue
             if cell is None:
                 self._black.add(cell_name)

@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import shlex
 import subprocess
 import sys
@@ -305,8 +306,23 @@ def main():
             handle.write("".join(str(streams[index][cycle]) for index in reversed(range(len(chains)))) + "\n")
     bench = os.path.abspath(os.path.join(args.work, f"{BENCH}.sv"))
     write_bench(bench, modules[args.top], chains, holds, args.clock, args.period, cycles, pattern_file)
+    # Give every cell without a function and without a model an empty module
+    modelled = set()
+    for path in args.model:
+        with open(path, encoding="utf-8", errors="replace") as handle:
+            modelled.update(re.findall(r"^\s*module\s+(\w+)", handle.read(), flags=re.M))
+    stubs = os.path.abspath(os.path.join(args.work, "physical_cells.v"))
+    with open(stubs, "w", encoding="utf-8") as handle:
+        handle.write("// Empty modules of cells without a function, written by scan_shift.py\n")
+        for cell, pins in sorted(design.physical_cells.items()):
+            if cell not in modelled:
+                ports = sorted(pins)
+                handle.write(f"module {cell}({', '.join(ports)});\n")
+                for port in ports:
+                    handle.write(f"  input {port};\n")
+                handle.write("endmodule\n")
     with open(os.path.join(args.work, "files.f"), "w", encoding="utf-8") as handle:
-        for path in args.model + args.netlist + [bench]:
+        for path in args.model + [stubs] + args.netlist + [bench]:
             handle.write(os.path.abspath(path) + "\n")
     netlist.progress(f"scan_shift: {cycles} shift cycles, bench {bench}")
 
