@@ -43,17 +43,87 @@ add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 flow_note "build the grid"
 pdngen
 
+# Remove dead-end straps
+# Between the ring and a partition edge the grid leaves short TopMetal1 straps
+# that reach the ring but no TopMetal2 strap of their net. Each one would feed
+# the ring's current into the Metal1 rails below it, which then carry it on to
+# the nearest full strap beyond their current limit, so the stub and its vias
+# are removed with the via stacks and landing pads under it. The rails there
+# stay on the straps that reach the chip straps.
+set dbu [$chip_block getDbUnitsPerMicron]
+
+foreach net_name {VDD VSS} {
+  set net [$chip_block findNet $net_name]
+  set chip_straps {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal2" && [$box getWireShapeType] eq "STRIPE"} {
+        lappend chip_straps $box
+      }
+    }
+  }
+  set stubs {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1" || [$box getWireShapeType] ne "STRIPE"} {
+        continue
+      }
+      set joined 0
+      foreach strap $chip_straps {
+        if {[$box xMin] < [$strap xMax] && [$strap xMin] < [$box xMax]
+            && [$box yMin] < [$strap yMax] && [$strap yMin] < [$box yMax]} {
+          set joined 1
+          break
+        }
+      }
+      if {!$joined} {
+        lappend stubs $box
+      }
+    }
+  }
+  set removed 0
+  foreach stub $stubs {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {$box eq $stub} {
+          continue
+        }
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$x > [$stub xMin] && $x < [$stub xMax] && $y > [$stub yMin] && $y < [$stub yMax]
+            && ([$box isVia] || [$box dx] <= [$stub dx])} {
+          odb::dbSBox_destroy $box
+        }
+      }
+    }
+    odb::dbSBox_destroy $stub
+    incr removed
+  }
+  flow_note "removed $removed $net_name stubs"
+}
+
 # Join the ring to the core supply pads
 # The pads' supply pins stop 2 um short of their core side, which the grid
 # generator's pad connection does not reach, so the joints are drawn here.
 # VSS goes to the pad's TopMetal1 bus, nearest the core, and VDD to the
-# TopMetal2 pin of the sg13g2_IOPadVdd. Where the grid already has straps of
-# the pad's net across the ring, those are carried on into the pad, because
+# TopMetal2 pin of the sg13g2_IOPadVdd. On the east and west edges the grid's
+# own TopMetal2 straps of the pad's net are carried on into the pad, because
 # a new strap would cross the other net's straps on the same layer.
 set tech [[ord::get_db] getTech]
-set dbu [$chip_block getDbUnitsPerMicron]
 set top_via [$tech findVia TopVia2EWNS]
 set via_pitch [expr {round(2.0 * $dbu)}]
+set grid_step [$tech getManufacturingGrid]
+
+# Bar sizes
+# A joint fills the pad's pin span with parallel bars. Each bar stays under
+# the 30 um that the slit rule allows without slits, with room for a 4 um
+# strap that merges with its edge. TopMetal1 bars keep 2 um from each other
+# and from the other net, above the 1.64 um minimum. TopMetal2 bars keep the
+# 5 um that the kit recommends beside lines over 5 um wide and 50 um long.
+set bar_width [expr {round(24.0 * $dbu)}]
+set bar_gap(TopMetal1) [expr {round(2.0 * $dbu)}]
+set bar_gap(TopMetal2) [expr {round(5.0 * $dbu)}]
+set bar_clearance [expr {round(2.0 * $dbu)}]
 
 # Die coordinates of a pad's pin shapes of one net on one layer
 proc pad_pin_boxes {inst net_name layer_name} {
@@ -86,20 +156,15 @@ proc place_via_array {swire x1 y1 x2 y2} {
   }
 }
 
-# Straps of a net on a layer that lie inside a span along the pad edge
-proc straps_in_span {net layer_name along low high} {
+# Horizontal straps of a net on a layer that lie inside a span of y
+proc straps_in_span {net layer_name low high} {
   set found {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} {
         continue
       }
-      if {$along eq "x"} {
-        set inside [expr {[$box xMin] >= $low && [$box xMax] <= $high && [$box dy] > [$box dx]}]
-      } else {
-        set inside [expr {[$box yMin] >= $low && [$box yMax] <= $high && [$box dx] > [$box dy]}]
-      }
-      if {$inside} {
+      if {[$box yMin] >= $low && [$box yMax] <= $high && [$box dx] > [$box dy]} {
         lappend found [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
@@ -107,7 +172,76 @@ proc straps_in_span {net layer_name along low high} {
   return $found
 }
 
-set die [$chip_block getDieArea]
+# Shapes of a net on a layer that cross a window, as x intervals
+proc x_intervals {net layer_name x1 y1 x2 y2} {
+  set found {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} {
+        continue
+      }
+      if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+        lappend found [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  return [lsort -integer -index 0 $found]
+}
+
+# Take x intervals, each widened by a margin, out of a span
+proc subtract_intervals {low high intervals margin} {
+  set free {}
+  foreach interval $intervals {
+    lassign $interval x1 x2
+    if {$x1 - $margin > $low} {
+      lappend free [list $low [expr {min($high, $x1 - $margin)}]]
+    }
+    set low [expr {max($low, $x2 + $margin)}]
+  }
+  if {$low < $high} {
+    lappend free [list $low $high]
+  }
+  return $free
+}
+
+# Split a span into bars of at most the bar width, with no cut inside a
+# strap that is to stay whole
+proc split_span {low high gap keep} {
+  set count [expr {int(ceil(double($high - $low + $gap) / ($::bar_width + $gap)))}]
+  set pitch [expr {double($high - $low + $gap) / $count}]
+  set bars {}
+  set start $low
+  for {set i 1} {$i < $count} {incr i} {
+    set cut [expr {round(($low + $i * $pitch - $gap) / $::grid_step) * $::grid_step}]
+    foreach interval $keep {
+      lassign $interval k1 k2
+      if {$cut < $k2 && $cut + $gap > $k1} {
+        set cut [expr {$k1 - $gap}]
+      }
+    }
+    lappend bars [list $start $cut]
+    set start [expr {$cut + $gap}]
+  }
+  lappend bars [list $start $high]
+  return $bars
+}
+
+# The ring of a net beyond the core on one edge
+proc edge_ring {net edge} {
+  set core [$::chip_block getCoreArea]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getWireShapeType] ne "RING" || [[$box getTechLayer] getName] ne "TopMetal2"} {
+        continue
+      }
+      if {($edge eq "north" && [$box yMin] >= [$core yMax]) || ($edge eq "south" && [$box yMax] <= [$core yMin])} {
+        return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  error "pdn: no [$net getName] ring on the $edge edge"
+}
+
 set core [$chip_block getCoreArea]
 set joints 0
 foreach inst [$chip_block getInsts] {
@@ -157,38 +291,50 @@ foreach inst [$chip_block getInsts] {
   lassign $pin px1 py1 px2 py2
   set count 0
 
-  if {$net_name eq "VDD" && $edge in {north south}} {
-    # Run a TopMetal2 bar from the outer ring to the pad's pin
-    foreach box [straps_in_span $net TopMetal2 y [$die yMin] [$die yMax]] {
-      lassign $box bx1 by1 bx2 by2
-      if {$bx2 - $bx1 < [$core dx] || ($edge eq "north" && $by1 < [$core yMax]) || ($edge eq "south" && $by2 > [$core yMin])} {
-        continue
-      }
-      set ring $box
-    }
-    lassign $ring rx1 ry1 rx2 ry2
+  if {$edge in {north south}} {
+    # Fill the pin span with bars from the net's own ring to the pin
+    # VDD's ring is the outer one and its bars stay on TopMetal2. VSS's bars
+    # run on TopMetal1 under the VDD ring, in the gaps between the VDD
+    # straps, and drop onto the inner ring through TopVia2 arrays.
+    lassign [edge_ring $net $edge] rx1 ry1 rx2 ry2
     if {$edge eq "north"} {
-      odb::dbSBox_create $swire [$tech findLayer TopMetal2] $px1 $ry1 $px2 $py2 STRIPE
+      set y1 $ry1
+      set y2 $py2
     } else {
-      odb::dbSBox_create $swire [$tech findLayer TopMetal2] $px1 $py1 $px2 $ry2 STRIPE
+      set y1 $py1
+      set y2 $ry2
     }
-    incr count
+    if {$net_name eq "VDD"} {
+      set free [list [list $px1 $px2]]
+      set keep {}
+    } else {
+      set other [x_intervals [$chip_block findNet VDD] $pin_layer [expr {$px1 - $bar_clearance}] $y1 \
+        [expr {$px2 + $bar_clearance}] $y2]
+      set free [subtract_intervals $px1 $px2 $other $bar_clearance]
+      set keep [x_intervals $net $pin_layer $px1 $y1 $px2 $y2]
+    }
+    foreach span $free {
+      foreach bar [split_span {*}$span $bar_gap($pin_layer) $keep] {
+        lassign $bar bx1 bx2
+        odb::dbSBox_create $swire [$tech findLayer $pin_layer] $bx1 $y1 $bx2 $y2 STRIPE
+        incr count
+        if {$net_name eq "VSS"} {
+          # Keep the new cuts clear of the cuts that the grid already has
+          foreach cuts [subtract_intervals $bx1 $bx2 $keep $via_pitch] {
+            lassign $cuts cx1 cx2
+            place_via_array $swire $cx1 $ry1 $cx2 $ry2
+          }
+        }
+      }
+    }
   } else {
     # Carry the grid's own straps of this net on into the pad
-    if {$edge in {north south}} {
-      set strap_layer TopMetal1
-      set straps [straps_in_span $net $strap_layer x $px1 $px2]
-    } else {
-      set strap_layer TopMetal2
-      set straps [straps_in_span $net $strap_layer y $py1 $py2]
-    }
-    foreach box $straps {
+    set strap_layer TopMetal2
+    foreach box [straps_in_span $net $strap_layer $py1 $py2] {
       lassign $box bx1 by1 bx2 by2
       switch $edge {
-        north { if {$by2 < [$core yMax]} continue; set joint [list $bx1 $by2 $bx2 $py2] }
-        south { if {$by1 > [$core yMin]} continue; set joint [list $bx1 $py1 $bx2 $by1] }
-        east  { if {$bx2 < [$core xMax]} continue; set joint [list $bx2 $by1 $px2 $by2] }
-        west  { if {$bx1 > [$core xMin]} continue; set joint [list $px1 $by1 $bx1 $by2] }
+        east { if {$bx2 < [$core xMax]} continue; set joint [list $bx2 $by1 $px2 $by2] }
+        west { if {$bx1 > [$core xMin]} continue; set joint [list $px1 $by1 $bx1 $by2] }
       }
       odb::dbSBox_create $swire [$tech findLayer $strap_layer] {*}$joint STRIPE
       if {$strap_layer ne $pin_layer} {
