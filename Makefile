@@ -95,12 +95,19 @@ partition-route: $(PART_BUILD)/final.odb
 .PHONY: partition-route
 
 # Layout stream
-# The routed DEF is streamed with the kit's own cell and SRAM layouts.
+# The routed DEF is streamed with the kit's own cell and SRAM layouts, and
+# the metals up to TopMetal1 are then filled inside the outline, where the
+# abstract's obstructions keep the top's wires out. The top's windows over
+# the partitions reach the kit's minimum density only with this fill.
 PART_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(SRAM_VIEWS)/gds/$(SRAM).gds
-$(PART_BUILD)/final.gds: $(PART_BUILD)/final.odb flow/lib/merge_gds.py $(PART_GDS)
+$(PART_BUILD)/merged.gds: $(PART_BUILD)/final.odb flow/lib/merge_gds.py $(PART_GDS)
 	$(PYTHON_EXE) flow/lib/merge_gds.py --def $(PART_BUILD)/final.def $(addprefix --lef ,$(KIT_LEFS)) \
 	  $(addprefix --gds ,$(PART_GDS)) --map $(PLATFORM)/sg13g2.map --top $(PART) --out $@ \
 	  2>&1 | tee $(PART_BUILD)/logs/gds.log
+
+$(PART_BUILD)/final.gds: $(PART_BUILD)/merged.gds flow/$(PART)/fill.py
+	$(PYTHON_EXE) flow/$(PART)/fill.py --gds $< --def $(PART_BUILD)/final.def --out $@ --processes $(THREADS) \
+	  2>&1 | tee $(PART_BUILD)/logs/gds_fill.log
 
 partition-gds: $(PART_BUILD)/final.gds
 .PHONY: partition-gds

@@ -88,12 +88,12 @@ top-final: $(TOP_BUILD)/final.png
 
 # Chip layout
 # The routed chip is streamed with the layouts of the cells, pads, bond pads
-# and partitions (the SRAMs come inside the partition's own layout). The
-# kit's seal ring goes round the die, and no-fill shapes then cover the
-# keep-out on every filled layer. The fill is the project's own, in tiles
-# with one process per metal layer, because the kit's fill script had not
-# ended its Activ step after half an hour and 37 GB, nor its metal step
-# after 25 minutes, on this die.
+# and partitions (the SRAMs and the partition's own metal fill come inside
+# its layout). The kit's seal ring goes round the die, and no-fill shapes
+# then cover the keep-out on every filled layer. The fill is the project's
+# own, in tiles with one process per metal layer, because the kit's fill
+# script had not ended its Activ step after half an hour and 37 GB, nor its
+# metal step after 25 minutes, on this die.
 TOP_GDS_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds \
   $(PLATFORM)/gds/bondpad_70x70.gds $(PART_BUILD)/final.gds

@@ -33,9 +33,10 @@ OUTLINE_CLEARANCE = 1.5
 # Metals, in um: GDS layer, large square and its space, small square and
 # its space, space to drawn metal, space to TRANS. Large squares go first
 # and small ones into what they leave. The small squares stand 0.6 um
-# apart, closer than the kit's own fill, because the 800 um windows over
-# the partitions need 25% of metal and the partitions leave only narrow
-# gaps. The large squares keep open areas under the 75% maximum.
+# apart, closer than the kit's own fill, so that the narrow gaps between
+# the spine's wires take fill too. The large squares keep open areas under
+# the 75% maximum. Inside the partitions this fill only tops up the
+# partition's own fill and keeps 1 um from it.
 METALS = [
     ("Metal1", 8, 3.0, 1.0, 1.0, 0.6, 0.42, 1.0),
     ("Metal2", 10, 3.0, 1.0, 1.0, 0.6, 0.42, 1.0),
