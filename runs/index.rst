@@ -59,6 +59,16 @@ corner with 0.05 ns. Area is standard-cell area without fill.
      - n/a
      - n/a
      - 268,531
+   * - T2
+     - top
+     - 33aac94
+     - routed, GDS, seal ring, fill
+     - +0.833
+     - 0
+     - +0.133
+     - 0
+     - 0
+     - 279,409
 
 The first mutant run of the top (M1) has its own record. The records are in
 this folder, one file for each run named in the table.
