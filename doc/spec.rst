@@ -682,15 +682,129 @@ to those same points, so that the two shares add up to the drop at the cells.
 
 The supply current density must stay under 70% of the DC limits
 (``DCCURRENTDENSITY``) of the technology LEF at 1.25 times the peak-workload
-power, on every grid layer and via. A project script checks this on the grid
-analysis and reads the limits from the technology LEF at run time. It is not
-yet built.
+power, on every grid layer and via.
 
-The planning power is about 200 mW at the typical corner with all channels
-tracking noise-like samples (planned, to be replaced by the first power run).
-That is 167 mA from 1.20 V, and 208 mA at 1.25 times, about 35 mA per core VDD
-pad. Noise-like samples toggle the correlators and integrators in each cycle,
-so the current is high and uniform over the four partitions.
+Power and drop
+~~~~~~~~~~~~~~
+
+Power is measured on the sign-off workload run (``test=workload``), over the
+window in which all 24 channels track noise-like samples and the dumps are
+read at each epoch. The run prints the start of tracking as the figure
+``tracking_start_ns``, which ``[power] from_ns`` names, and the window runs
+to the end of the run. Before that the run only configures the channels
+over SPI, and a power figure over the whole run was 40 mW per partition
+instead of 64 mW.
+
+The partition is powered from the activity of ``u_part_nw`` in the chip
+bench (``bench.instance`` of the partition's design description). At the top
+each partition counts with that figure through ``[power] macro_mw``, until a
+whole partition run gives sign-off its own figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - Power
+     - Clock
+     - Registers
+     - SRAMs
+   * - partition
+     - 64.3 mW
+     - 14.4 mW
+     - 41.8 mW
+     - 0.3 mW
+   * - top, own cells
+     - 30.3 mW
+     - 6.8 mW
+     - 17.6 mW
+     -
+   * - chip
+     - 287.4 mW
+     -
+     -
+     -
+
+At 1.20 V the chip draws 240 mA, and 300 mA at 1.25 times, about 50 mA for
+each core supply pad.
+
+Feed points
+~~~~~~~~~~~
+
+The partition is fed at the TopVia2 arrays of the top, where its TopMetal2
+straps cross the partition's TopMetal1 pins. They are read from the routed
+top DEF and given in partition coordinates as ``[power] sources``: 601
+points on VDD and 630 on VSS over ``u_part_nw`` and ``u_part_ne`` (R0, MY),
+and 584 and 630 over ``u_part_sw`` and ``u_part_se`` (MX, R180), whose rows
+lie 14.82 um higher in partition coordinates because the 40 um strap pitch
+of the top does not divide the partition height. The second pattern gives
+the higher drop, by 0.001 points, and is the one that sign-off uses.
+
+The top is fed where the joints from its core ring meet the core-side supply
+pin of each of the twelve core supply pads, on TopMetal2 for VDD and on
+TopMetal1 or TopMetal2 for VSS. A north or south VSS pad joins the inner ring
+through four TopMetal1 bars of at most 24 um across its pin span, and a VDD
+pad there through three TopMetal2 bars of 18.3 um, because metal wider than
+30 um needs slits. Each bar is a feed point. With only the one spine strap in
+each VSS pad's span, the VSS drop was 1.226% and one Metal1 rail carried
+100.6% of its current limit.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 12 12 50
+
+   * - Level
+     - Net
+     - Drop
+     - Limit
+     - Worst point
+   * - partition
+     - VDD
+     - 0.100%
+     - 0.4%
+     - 1.20 mV at (694.5, 687.8), mid-height between the SRAM rows
+   * - partition
+     - VSS
+     - 0.140%
+     - 0.4%
+     - 1.68 mV at (642.0, 684.6)
+   * - top
+     - VDD
+     - 0.844%
+     - 1.2%
+     - 10.1 mV in the vertical arm between ``u_part_nw`` and ``u_part_ne``
+   * - top
+     - VSS
+     - 1.001%
+     - 1.2%
+     - 12.0 mV at the same place
+
+The supply current density check (``make current-density-partition`` and
+``make current-density-top``) reads the current of every grid segment and via
+from the drop run (``ir/NET.current.csv``), scales it by 1.25 and compares it
+with 70% of ``DCCURRENTDENSITY`` in the technology LEF, per um of width for
+wires and per cut for vias. Widths and cut counts come from the run's
+layout. The supply pins of standard cells and pads are the cells' own metal
+and are reported but not judged. The pins of a hardened partition are its
+grid and are judged at the top too, since the top's current passes along
+them between its TopMetal2 straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Level
+     - Worst item
+     - Share of its limit
+   * - partition
+     - VDD Metal1 rail
+     - 24.2% (0.170 mA/um on 0.44 um)
+   * - top
+     - VSS TopMetal1 strap at the north edge
+     - 62.4%
 
 Timing budgets
 --------------
@@ -829,11 +943,12 @@ high, to show that no internally generated reset clears a chain.
 Fill
 ----
 
-The final GDS is filled with the fill script of the PDK, and fill must stay out
-of the monitor keep-out. Before fill, no-fill shapes are drawn over the whole
+The final GDS is filled with the project's own tiled fill (the PDK's fill
+script did not finish on this die), and fill must stay out of the monitor
+keep-out. Each partition's GDS carries its own metal fill inside its outline,
+and the top's fill only tops it up there. Before fill, no-fill shapes are drawn over the whole
 keep-out on every filled layer: the ``nofill`` datatype (23) of Activ, GatPoly,
 Metal1 to Metal5, TopMetal1 and TopMetal2. The NoMetFiller layer alone is not
 enough, because Activ and GatPoly fill ignore it. After the merge, a check reads
 the final GDS and fails if any fill shape (datatype 22 of those layers) lies in
-the keep-out. Both steps are planned and not yet built, because the GDS stage
-comes later in the flow.
+the keep-out (``make top-check-fill``).

@@ -70,5 +70,6 @@ corner with 0.05 ns. Area is standard-cell area without fill.
      - 0
      - 279,409
 
-The first mutant run of the top (M1) has its own record. The records are in
+The first mutant run of the top (M1) and the power, drop and current-density
+runs (W1) have their own records. The records are in
 this folder, one file for each run named in the table.

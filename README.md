@@ -9,33 +9,51 @@ front end, the beamformer and the SPI slave.
 
 ![Tiller-TRK top after routing](doc/img/tiller_trk.png)
 
-The design is **not signed off**. The partition is routed and passes the
-sign-off command's timing, layout, DRC and LVS checks; its function checks on
-netlists, power and IR drop have not run yet. The top is routed but its
-sign-off runs are still open. `signoff/pending` lists every open item.
+The design is **not signed off**. Both levels are routed with fill and
+streamed to GDS. The partition passes every check of the sign-off command
+but its mutants bars; its first whole run on the filled layout (P4) and the
+top's first whole run (T3) were still running when these figures were
+written. `signoff/pending` lists every open item.
+
+## RTL freeze
+
+The RTL is frozen at commit f3e555e, the last change under `rtl/`. The
+first full pass at both levels (P3, T2, and the checks below) called for no
+RTL change. From here on an RTL change needs a reason from a report, a
+review finding or a failing test.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 6.578 ns (152 MHz) | 6.578 ns at both levels | P2, T1 |
-| Partition setup WNS, slow, OCV | at least 0 | +0.493 ns (routed, sign-off extraction) | P2, 6c5385f |
-| Partition hold WNS, fast | at least 0 | +0.059 ns | P2, 6c5385f |
-| Partition shift setup / hold | at least 0 | +19.19 / +0.059 ns | P2, 6c5385f |
-| Top setup WNS, slow, placed | at least -0.33 ns (trial) | +0.052 ns | T1, c2b0c32 |
-| Partition utilization, routed | 63% | 62.0% | P2, 6c5385f |
+| Core clock | 6.578 ns (152 MHz) | 6.578 ns at both levels | P3, T2 |
+| Partition setup WNS, func, slow | at least 0 | +0.493 ns | P3, 0c32c21 |
+| Partition hold WNS, func, fast | at least 0 | +0.059 ns | P3, 0c32c21 |
+| Partition shift setup / hold | at least 0 | +19.186 / +0.059 ns | P3, 0c32c21 |
+| Top setup WNS, func, slow | at least 0 | +0.833 ns | T2, 33aac94 |
+| Top hold WNS, func, fast | at least 0 | +0.133 ns | T2, 33aac94 |
+| Top shift setup / hold | at least 0 | +4.529 / +0.133 ns | T2, 33aac94 |
+| Flat setup / hold, func (slow / fast) | at least 0 | +0.551 / +0.099 ns | `make flat-timing`, 96a6719 |
+| Flat setup / hold, shift (slow / fast) | at least 0 | +2.853 / +0.099 ns | `make flat-timing`, 96a6719 |
+| Port registers across the boundary (R11) | within 0.2 ns | 0.115 ns (flat, slow) | `make flat-timing`, 96a6719 |
+| Partition utilization, routed | 63% | 62.0% | P3 |
 | Plain channel between partitions | at most 50 um | 41.6 um | T1, c2b0c32 |
-| Partition cells | 27,000 planned | 35,214 (33,433 without buffers) | P2, 6c5385f |
-| Top cells of its own | 26,000 planned | 13,574 (12,852 without buffers) | T1, c2b0c32 |
-| Partition outline | 1310 x 1064 um planned | 1310.40 x 1379.70 um | P1, P2 |
-| Die | 3980 x 3090 um planned | 3881.28 x 3632.58 um | T1, c2b0c32 |
-| Router DRC, antennas, partition | none | 0, 0 | P2, 6c5385f |
-| DRC and LVS decks, partition | clean | clean (extra rules included) | P2, 6c5385f |
-| Epoch strobe to dump registers | 4 stages, all channels | 4 stages in 6 of 6 channels of the routed partition netlist, 24 of 24 in the synthesized chip | `make epoch-partition`, `make epoch-top`, f5d29ed |
-| Throughput | 24 samples per core cycle | 24.000 in the bench's workload run | bench `test=workload`, f5d29ed |
-| Testbench under the sign-off command | every run passes | 7 of 7 runs pass at both levels | f5d29ed |
-| Static IR drop | 0.4% partition, 1.2% top | not measured yet | |
-| Current density | under 70% of the LEF limits | not measured yet | |
+| Partition cells | 27,000 planned, 54,000 allowed | 35,214 (33,433 without buffers) | P3 |
+| Top cells of its own | 26,000 planned | 13,574 synthesized, 16,353 routed | T1, T2 |
+| Partition outline | 1310 x 1064 um planned | 1310.40 x 1379.70 um | P3 |
+| Die | 3980 x 3090 um planned | 3881.28 x 3632.58 um, core 3161.28 x 2906.82 um | T2 |
+| DRC and LVS, partition | clean | clean without fill (P3); filled layout in P4 | P3, 0c32c21 |
+| LVS, top | clean | clean on the T2 layout | T2 |
+| Power, workload, typical | planned 200 mW | partition 64.28 mW, chip 287.3 mW | power runs W1, d4c41f6, 11da143 |
+| Static IR drop, partition | 0.4% | VDD 0.100%, VSS 0.140% | W1, d4c41f6 |
+| Static IR drop, top | 1.2% | VDD 0.844%, VSS 1.001% | W1, 11da143 |
+| Current density, worst item | under 100% of 70% of the LEF limit | partition 24.2%, top 62.4% | W1, d4c41f6, 11da143 |
+| Epoch strobe to dump registers | 4 stages, all channels | 24 of 24 channels in the routed netlists | `make epoch-top`, a90e8c0 |
+| Scan shift, top | every chain | 3 chains of 10,937 flops, spi_cs_n high | `make scan-shift-top`, 62868eb |
+| Equivalence with the RTL | proved | partition and top final netlists | `make partition-equiv`, `make top-equiv` |
+| Throughput | 24 samples per core cycle | 24.000 in the workload run | bench `test=workload` |
+| Coverage, lines and branches | 90% | 100% / 100% at the partition (P3); top passes (T3) | P3, T3 |
+| Mutants, all / control | 26 of 30 / 14 of 20 | top 26 / 18, partition 24 / 14 | bench of 1f4b4a0 |
 
 Figures come from the runs in `runs/`, whose records give the reports'
 lines behind them.
@@ -58,7 +76,8 @@ The flow targets build each level from its RTL, stage by stage, under
 `build/` (keep it a link to a cache folder):
 
     make partition-final      # synthesis to routed database, GDS and views
-    make top-placed           # the top through placement
+    make top                  # the chip top to GDS with seal ring and fill
+    make signoff              # both levels rebuilt, the whole sign-off runs and every own check
     make doc-images           # the pictures in doc/img
 
 Each stage reruns only when the content of its inputs changes.
@@ -86,14 +105,16 @@ continuous integration runs.
 
 ## Open items
 
+- The partition's mutants reach 24 of 30 against 26. The survivors are
+  listed in `signoff/pending`.
+- The whole runs P4 (partition, filled layout) and T3 (top) had not
+  finished DRC, LVS, gate-level simulation, power and drop when these
+  figures were written, so those checks stand open for the present layout.
 - `N_CHANNELS` stays at 6. Five channels would come nearer the planned
   27,000 cells but would give 20 channels, below the 24 of the specification.
-- The first mutants run of the top caught 17 of 30 and 6 of 20 (run M1),
-  below the bars, because the bench compares only some channels in full.
-- The sign-off command's gatesim, coverage, power, IR drop, crossings,
-  structure and equivalence checks have not run at either level; the current-density and flat-timing scripts are not
-  written yet.
-- The top's clock tree balance against the partitions (0.2 ns), its scan
-  chains through its own flops, seal ring and fill are in progress.
-- Fill must stay out of the 400 x 400 um monitor keep-out; the check of the
-  final GDS is planned with the fill step.
+- The partition's timing view gives each partition's power at the top as a
+  fixed figure (`[power] macro_mw`, 64.28 mW) from the partition's own run.
+- The project's own checks (flat timing, current density, epoch stages,
+  scan shift, fill keep-out, floorplan) run under `make signoff`; each has a
+  deliberate fault target that must fail (`make checks-faults` and the
+  `*-fault` targets).
