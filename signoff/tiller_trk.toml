@@ -150,3 +150,28 @@ reason = "the partition's scan inputs are read only while scan_en is high, and f
 hold = { scan_en = 0, "u_part_nw/scan_in*" = 0 }
 stage = "layout"
 reason = "the top's own flops become scan flops and join the chains after placement, between sample_data[2:0] and the first partition's scan_in, which the partition reads only while scan_en is high"
+
+# Workload power over tracking, fed at the twelve core supply pads
+[power]
+# Tracking is under way when the workload run prints its start figure
+from_ns = "tracking_start_ns"
+# Each partition counts with the power of its own run over the same window
+macro_mw.trk_partition = 64.28
+# Where the ring's joints meet the core-side supply pin of each core supply pad
+sources.VDD = [
+  ["TopMetal2", 3592.000, 1248.880], ["TopMetal2", 3592.000, 1208.880], ["TopMetal2", 2072.668, 3343.000],
+  ["TopMetal2", 2096.000, 3343.000], ["TopMetal2", 2119.332, 3343.000], ["TopMetal2", 3397.668, 3343.000],
+  ["TopMetal2", 3421.000, 3343.000], ["TopMetal2", 3444.332, 3343.000], ["TopMetal2", 791.668, 289.000],
+  ["TopMetal2", 815.000, 289.000], ["TopMetal2", 838.332, 289.000], ["TopMetal2", 2072.668, 289.000],
+  ["TopMetal2", 2096.000, 289.000], ["TopMetal2", 2119.332, 289.000], ["TopMetal2", 289.000, 1048.880],
+  ["TopMetal2", 289.000, 1008.880],
+]
+sources.VSS = [
+  ["TopMetal2", 3572.000, 1348.880], ["TopMetal2", 3572.000, 1308.880], ["TopMetal1", 2154.000, 3323.000],
+  ["TopMetal1", 2177.500, 3323.000], ["TopMetal1", 2194.500, 3323.000], ["TopMetal1", 2218.000, 3323.000],
+  ["TopMetal1", 3476.500, 3323.000], ["TopMetal1", 3498.048, 3323.000], ["TopMetal1", 3515.688, 3323.000],
+  ["TopMetal1", 3533.780, 3323.000], ["TopMetal1", 873.500, 309.000], ["TopMetal1", 897.500, 309.000],
+  ["TopMetal1", 914.500, 309.000], ["TopMetal1", 937.500, 309.000], ["TopMetal1", 2154.000, 309.000],
+  ["TopMetal1", 2177.500, 309.000], ["TopMetal1", 2194.500, 309.000], ["TopMetal1", 2218.000, 309.000],
+  ["TopMetal2", 309.000, 1148.880], ["TopMetal2", 309.000, 1108.880],
+]

@@ -58,8 +58,8 @@ fails = "bench"
 # partition's TopMetal1 pins
 
 [power]
-# Tracking starts at the epoch after arming, 759.4 us into the workload run
-from_ns = 760000
+# Tracking is under way when the workload run prints its start figure
+from_ns = "tracking_start_ns"
 # The top's TopVia2 arrays over u_part_sw and u_part_se (MX, R180), in partition
 # coordinates. They give a drop 0.001 points above the pattern of u_part_nw and
 # u_part_ne, whose rows lie 14.82 um lower.
