@@ -209,3 +209,43 @@ doc/img/%.png: $(BUILD)/%/final.png
 doc-images: doc/img/trk_partition.png doc/img/tiller_trk.png
 
 .PHONY: doc-images
+
+# Whole sign-off
+# Both levels are rebuilt from the RTL to GDS, the sign-off command judges
+# each, and the project's own checks and their deliberate faults follow.
+# Every step runs, and the summary names those that failed.
+# Only SIGNOFF PASS passes here, since an open item still leaves the level
+# unsigned.
+signoff_whole = signoff run -j $(THREADS) signoff/$(1).toml 2>&1 | tee $(BUILD)/logs/signoff_run_$(1).log; \
+  tail -n 1 $(BUILD)/logs/signoff_run_$(1).log | grep -q '^SIGNOFF PASS'
+
+partition-signoff: $(PART_BUILD)/final.gds partition-abstract
+	@mkdir -p $(BUILD)/logs
+	$(call signoff_whole,$(PART))
+
+top-signoff: $(TOP_BUILD)/final.gds
+	@mkdir -p $(BUILD)/logs
+	$(call signoff_whole,$(TOP))
+
+SIGNOFF_STEPS := test partition-final partition-signoff top top-signoff \
+  partition-check-floorplan top-check-floorplan top-check-fill epoch-partition epoch-top \
+  scan-shift-partition scan-shift-top flat-timing current-density-partition current-density-top \
+  partition-equiv top-equiv \
+  epoch-fault scan-shift-fault floorplan-fault flat-timing-fault top-check-fill-fault top-equiv-fault \
+  current-density-fault
+
+signoff:
+	@mkdir -p $(BUILD)/logs
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "==> $$step"; \
+	  if $(MAKE) --no-print-directory $$step > $(BUILD)/logs/signoff_$$step.log 2>&1; then \
+	    tail -n 1 $(BUILD)/logs/signoff_$$step.log; \
+	  else \
+	    tail -n 5 $(BUILD)/logs/signoff_$$step.log; failed="$$failed $$step"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+.PHONY: partition-signoff top-signoff signoff
