@@ -69,7 +69,17 @@ corner with 0.05 ns. Area is standard-cell area without fill.
      - 0
      - 0
      - 279,409
+   * - P4, T3
+     - both
+     - 1f4b4a0
+     - whole runs, unfinished
+     - +0.493 / +0.833
+     - 0
+     - +0.059 / +0.133
+     - 0
+     - 0
+     - 812,942 / 279,409
 
 The first mutant run of the top (M1) and the power, drop and current-density
-runs (W1) have their own records. The records are in
+runs (W1) have their own records, as do the whole runs P4 and T3. The records are in
 this folder, one file for each run named in the table.
