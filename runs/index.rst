@@ -73,9 +73,9 @@ corner with 0.05 ns. Area is standard-cell area without fill.
      - both
      - 1f4b4a0
      - whole runs, unfinished
-     - +0.493 / +0.833
+     - +0.493 / +1.344
      - 0
-     - +0.059 / +0.133
+     - +0.059 / +0.112
      - 0
      - 0
      - 812,942 / 279,409

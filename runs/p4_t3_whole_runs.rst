@@ -17,6 +17,7 @@ mutants and drop, and the top's mutants had not finished.
    PASS  placement, macros, grid, routing, antenna, parasitics, corners, electrical
 
    T3 tiller_trk
+   slack  func setup +1.344 ns slow, hold +0.137 ns fast; shift +4.721 / +0.112 ns
    slack, clocks, electrical, sdc, constrained, exceptions, corners    pass
    rtl, equiv, structure, crossings, size                              pass
    placement, macros, grid, routing, antenna, parasitics               pass

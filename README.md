@@ -30,9 +30,9 @@ review finding or a failing test.
 | Partition setup WNS, func, slow | at least 0 | +0.493 ns | P3, 0c32c21 |
 | Partition hold WNS, func, fast | at least 0 | +0.059 ns | P3, 0c32c21 |
 | Partition shift setup / hold | at least 0 | +19.186 / +0.059 ns | P3, 0c32c21 |
-| Top setup WNS, func, slow | at least 0 | +0.833 ns | T2, 33aac94 |
-| Top hold WNS, func, fast | at least 0 | +0.133 ns | T2, 33aac94 |
-| Top shift setup / hold | at least 0 | +4.529 / +0.133 ns | T2, 33aac94 |
+| Top setup WNS, func, slow | at least 0 | +1.344 ns | T3, 1f4b4a0 |
+| Top hold WNS, func, fast | at least 0 | +0.137 ns | T3, 1f4b4a0 |
+| Top shift setup / hold | at least 0 | +4.721 / +0.112 ns | T3, 1f4b4a0 |
 | Flat setup / hold, func (slow / fast) | at least 0 | +0.551 / +0.099 ns | `make flat-timing`, 96a6719 |
 | Flat setup / hold, shift (slow / fast) | at least 0 | +2.853 / +0.099 ns | `make flat-timing`, 96a6719 |
 | Port registers across the boundary (R11) | within 0.2 ns | 0.115 ns (flat, slow) | `make flat-timing`, 96a6719 |
@@ -46,8 +46,8 @@ review finding or a failing test.
 | LVS, top | clean | clean on the T2 layout | T2 |
 | Power, workload, typical | planned 200 mW | partition 64.28 mW, chip 287.3 mW | power runs W1, d4c41f6, 11da143 |
 | Static IR drop, partition | 0.4% | VDD 0.100%, VSS 0.140% | W1, d4c41f6 |
-| Static IR drop, top | 1.2% | VDD 0.844%, VSS 1.001% | W1, 11da143 |
-| Current density, worst item | under 100% of 70% of the LEF limit | partition 24.2%, top 62.4% | W1, d4c41f6, 11da143 |
+| Static IR drop, top | 1.2% | VDD 0.84%, VSS 1.00% (partitions as fixed macro power) | T3, 1f4b4a0 |
+| Current density, worst item | under 100% of 70% of the LEF limit | partition 24.2% (W1), top 62.4% (T3) | W1, T3 |
 | Epoch strobe to dump registers | 4 stages, all channels | 24 of 24 channels in the routed netlists | `make epoch-top`, a90e8c0 |
 | Scan shift, top | every chain | 3 chains of 10,937 flops, spi_cs_n high | `make scan-shift-top`, 62868eb |
 | Equivalence with the RTL | proved | partition and top final netlists | `make partition-equiv`, `make top-equiv` |
@@ -112,7 +112,9 @@ continuous integration runs.
   figures were written, so those checks stand open for the present layout.
 - `N_CHANNELS` stays at 6. Five channels would come nearer the planned
   27,000 cells but would give 20 channels, below the 24 of the specification.
-- The partition's timing view gives each partition's power at the top as a
+- Metal fill is not in the extracted parasitics, since extraction reads the
+  DEF and the fill is added to the GDS.
+- Each partition's power enters the top as a
   fixed figure (`[power] macro_mw`, 64.28 mW) from the partition's own run.
 - The project's own checks (flat timing, current density, epoch stages,
   scan shift, fill keep-out, floorplan) run under `make signoff`; each has a
