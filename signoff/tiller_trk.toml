@@ -14,8 +14,6 @@ name = "trk_partition"
 lef = "build/trk_partition/abstract/trk_partition.lef"
 gds = "build/trk_partition/final.gds"
 lib = { slow = "build/trk_partition/abstract/trk_partition_slow.lib", fast = "build/trk_partition/abstract/trk_partition_fast.lib", typical = "build/trk_partition/abstract/trk_partition_typ.lib" }
-# Gate-level runs of the top simulate the routed partition netlist
-model = ["build/trk_partition/final.v"]
 
 [[mode]]
 name = "func"
