@@ -76,6 +76,8 @@
     "plusargs": [
       "+test=workload",
       "+test=codes",
+      "+test=secondary",
+      "+test=fetch",
       "+test=spi",
       "+test=errors",
       "+test=resets +verilator+rand+reset+2",

@@ -464,9 +464,114 @@ def bist_case():
     case.write()
 
 
+# Secondary length 0, which acts as 1: every channel holds its first secondary chip from the SRAM, and
+# the chips after it in the SRAM and those of SEC_CODE are the opposite value. The LFSR pair stays at 0,
+# so the secondary chip alone sets the sign of each primary period and the integrators show which chip
+# was used.
+SECONDARY_ONE_CHIPS = 40
+
+
+# Two dump words are read from each channel, in channel order
+def secondary_read_epoch(order):
+    return 1 + order // 5
+
+
+# Epochs of 4,096 slots in which a code below 2**30 steps through more than 2**14 chips
+LONG_LFSR_EPOCHS = 17
+
+
+def secondary_case():
+    epoch_length = 4095
+    rng = numpy.random.default_rng(53)
+    case = CaseFile("secondary")
+    constant_input_header(case, epoch_length)
+    cases = []
+    for channel in range(24):
+        first_chip = channel % 2
+        sec_base = int(rng.integers(0, trk.MEMORY_CHIPS))
+        registers = trk.full_registers({
+            "CONTROL": trk.control_word(secondary=1, secondary_sram=1),
+            "CODE_FREQ": int(rng.integers(2**29, 2**30)),
+            "CODE_LENGTH": int(rng.integers(8, 48)),
+            "SEC_CODE": 0 if first_chip else trk.WORD_MASK,
+            "SEC_CONFIG": sec_base << 16,
+        })
+        registers = unrotated(registers, channel % 4)
+        sram = trk.new_sram()
+        chips = [first_chip] + [first_chip ^ 1] * (SECONDARY_ONE_CHIPS - 1)
+        trk.write_chips(sram, sec_base, chips)
+        load = sram_load(sram, sec_base, len(chips))
+        label = f"secondary length 0 from chip {sec_base}, first chip {first_chip}"
+        read_epoch = secondary_read_epoch(channel)
+        cases.append(ChannelCase(channel, registers, read_epoch, read_epoch + CODES_READ_MARGIN, sram, [load], label))
+    add_channel_cases(case, cases, epoch_length)
+
+    # Then one LFSR in each channel of the first partition, the first LFSR in even channels and the second
+    # in odd ones, with a length of 0 that never reloads, over more than 2**14 chips without a code end
+    cases = []
+    for channel in range(6):
+        prefix = f"LFSR{1 + channel % 2}"
+        registers = trk.full_registers({
+            "CONTROL": trk.control_word(),
+            "CODE_FREQ": int(rng.integers(2**30 - 2**24, 2**30)),
+            f"{prefix}_TAPS": random_value(rng, f"{prefix}_TAPS"),
+            f"{prefix}_OUTPUT": random_value(rng, f"{prefix}_OUTPUT"),
+            f"{prefix}_INIT": int(rng.integers(1, 2**14)),
+        })
+        registers = unrotated(registers, channel % 4)
+        read_epoch = LONG_LFSR_EPOCHS
+        cases.append(ChannelCase(channel, registers, read_epoch, read_epoch + CODES_READ_MARGIN,
+                                 label=f"{prefix} with a length of 0 and no code end"))
+    add_channel_cases(case, cases, epoch_length)
+    case.write()
+
+
+# Two-chip memory codes on either side of a word boundary, so that every chip needs its own SRAM read,
+# at the highest code rate, while the host reads CODE_DATA words 2 to 5, which the code does not use.
+# Memory mode takes the secondary chip from SEC_CODE (0, with SEC_LENGTH 0), although SEC_SOURCE is 1.
+FETCH_BASE = 31
+FETCH_HOST_WORDS = 4
+
+
+# One channel gets host accesses in each epoch once all have started, and its dump is read at the next
+def fetch_read_epoch(order):
+    return 2 + order
+
+
+# Epochs over which the ENABLE writes of the 24 channels spread
+FETCH_START_EPOCHS = 4
+
+
+def fetch_case():
+    epoch_length = 2559
+    case = CaseFile("fetch")
+    constant_input_header(case, epoch_length)
+    cases = []
+    for channel in range(24):
+        registers = trk.full_registers({
+            "CONTROL": trk.control_word(memory=1, secondary=1, secondary_sram=1),
+            "CODE_FREQ": 2**30 - 1,
+            "CODE_LENGTH": 2,
+            "MEM_BASE": FETCH_BASE,
+        })
+        registers = unrotated(registers, channel % 4)
+        sram = trk.new_sram()
+        trk.write_chips(sram, FETCH_BASE, [1, 1])
+        load = (0, sram[:2 + FETCH_HOST_WORDS])
+        read_epoch = fetch_read_epoch(channel)
+        label = f"chips {FETCH_BASE} and {FETCH_BASE + 1} from memory"
+        cases.append(ChannelCase(channel, registers, read_epoch, read_epoch + FETCH_START_EPOCHS + 2, sram, [load], label,
+                                 host_load=True))
+    add_channel_cases(case, cases, epoch_length)
+    case.write()
+
+
 # Front end: period-4 antenna patterns observed through 16 channels with constant codes
 
 FRONTEND_CARRIERS = [0x00000000, 0x40000000, 0x80000000, 0xC0000000]
+
+# Antenna values of the two samples of the FIFO drain marker
+DRAIN_MARKER = [[3, 0, 0, 0], [-2, 0, 0, 0]]
 
 
 def frontend_configs(rng):
@@ -559,6 +664,20 @@ def frontend_case():
             case.add(*values_i)
             case.add(*values_q)
             case.add(epoch_length + 1)
+
+    # FIFO drained with the sample clock stopped: one marker word among zero words reaches channel 0
+    # through a unit weight on antenna 0 of beam 0, at an even sample number n that the bench cannot see
+    weights = [weight_register(1, 0), 0, 0, 0]
+    case.note("FIFO drain: weights of beam 0, marker word, channel 0 prompt correlator at n mod 4 = 0 and 2")
+    add_top_writes(case, [(0x0010 + index, value) for index, value in enumerate(weights)] + [(0x0006, 0)])
+    marker = trk.pack_sample_word([DRAIN_MARKER[0], DRAIN_MARKER[1]])
+    case.add(marker)
+    registers = constant_code(0, FRONTEND_CARRIERS[0])
+    for first_sample in (0, 2):
+        beams = list(trk.beam_words([marker], weights + [0] * 12, 0, first_sample=first_sample))
+        dumps = run_model(registers, trk.new_sram(), lambda slot: (beams[slot], True) if slot < 2 else (0, False),
+                          epoch_length, 2)
+        case.add(dumps[1]["P_I"] & MASK24, dumps[1]["P_Q"] & MASK24)
     case.write()
 
 
@@ -726,6 +845,8 @@ def workload_case():
 RUNS = {
     "codes": codes_case,
     "bist": bist_case,
+    "secondary": secondary_case,
+    "fetch": fetch_case,
     "frontend": frontend_case,
     "workload": workload_case,
 }
