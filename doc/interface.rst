@@ -122,8 +122,10 @@ Steps 3 to 5 below happen in every slot of a running channel, whether its
 sample is valid or not, so the NCOs and the code keep time through gaps in the
 beam bus. ``BEAM`` may change at any time and applies from the next slot. Change the
 other ``CONTROL`` fields, ``MEM_BASE``, ``SEC_CODE`` and the code memory only
-while the channel is stopped, and write ``ENABLE`` = 1 last: a channel armed
-less than ten core cycles before an epoch starts at the epoch after it. Change
+while the channel is stopped, and write ``ENABLE`` = 1 last. A channel armed
+at least ten core cycles before an epoch starts at that epoch. One armed
+later starts at that epoch or at the next, which ``ARMED`` and ``RUNNING``
+show. Change
 ``CODE_LENGTH``, the LFSR lengths and ``SEC_CONFIG`` only while the channel is
 stopped too: a change while it runs takes effect at once, and a
 length below the present count is reached only after the count wraps (at
