@@ -151,10 +151,9 @@ reason = "the top's own flops become scan flops and join the chains after placem
 
 # Workload power over tracking, fed at the twelve core supply pads
 [power]
-# Tracking is under way when the workload run prints its start figure
+# The window covers the epochs in which all 24 channels track
 from_ns = "tracking_start_ns"
-# Each partition counts with the power of its own run over the same window
-macro_mw.trk_partition = 64.28
+to_ns = "tracking_end_ns"
 # Where the ring's joints meet the core-side supply pin of each core supply pad
 sources.VDD = [
   ["TopMetal2", 3592.000, 1248.880], ["TopMetal2", 3592.000, 1208.880], ["TopMetal2", 2072.668, 3343.000],

@@ -58,8 +58,9 @@ fails = "bench"
 # partition's TopMetal1 pins
 
 [power]
-# Tracking is under way when the workload run prints its start figure
+# The window covers the epochs in which all 24 channels track
 from_ns = "tracking_start_ns"
+to_ns = "tracking_end_ns"
 # The top's TopVia2 arrays over u_part_sw and u_part_se (MX, R180), in partition
 # coordinates. They give a drop 0.001 points above the pattern of u_part_nw and
 # u_part_ne, whose rows lie 14.82 um lower.
