@@ -690,15 +690,15 @@ Power and drop
 Power is measured on the sign-off workload run (``test=workload``), over the
 window in which all 24 channels track noise-like samples and the dumps are
 read at each epoch. The run prints the start of tracking as the figure
-``tracking_start_ns``, which ``[power] from_ns`` names, and the window runs
-to the end of the run. Before that the run only configures the channels
-over SPI, and a power figure over the whole run was 40 mW per partition
-instead of 64 mW.
+``tracking_start_ns`` and the epoch that stops the channels as
+``tracking_end_ns``, which ``[power] from_ns`` and ``to_ns`` name. The window
+holds 13 epochs of 9,216 core cycles. Before it the run only configures the
+channels over SPI, and after it the stopped channels are read back, so a
+window to the end of the run gave 46 mW per partition instead of 65 mW.
 
 The partition is powered from the activity of ``u_part_nw`` in the chip
 bench (``bench.instance`` of the partition's design description). At the top
-each partition counts with that figure through ``[power] macro_mw``, until a
-whole partition run gives sign-off its own figure.
+each partition counts with the power of its own whole run.
 
 .. list-table::
    :header-rows: 1
@@ -710,7 +710,7 @@ whole partition run gives sign-off its own figure.
      - Registers
      - SRAMs
    * - partition
-     - 64.3 mW
+     - 64.6 mW
      - 14.4 mW
      - 41.8 mW
      - 0.3 mW
@@ -720,10 +720,13 @@ whole partition run gives sign-off its own figure.
      - 17.6 mW
      -
    * - chip
-     - 287.4 mW
+     - 288.7 mW
      -
      -
      -
+
+The totals come from the whole runs P5 and T4, and the split into clock,
+registers and SRAMs from the power run W1, whose window was 0.3 mW lower.
 
 At 1.20 V the chip draws 240 mA, and 300 mA at 1.25 times, about 50 mA for
 each core supply pad.

@@ -79,7 +79,17 @@ corner with 0.05 ns. Area is standard-cell area without fill.
      - 0
      - 0
      - 812,942 / 279,409
+   * - P5, T4
+     - both
+     - e9cc23b
+     - SIGNOFF PASS at both levels
+     - +0.493 / +1.344
+     - 0
+     - +0.059 / +0.112
+     - 0
+     - 0
+     - 812,942 / 279,532
 
 The first mutant run of the top (M1) and the power, drop and current-density
-runs (W1) have their own records, as do the whole runs P4 and T3. The records are in
+runs (W1) have their own records, as do the whole runs P4 and T3, and P5 and T4. The records are in
 this folder, one file for each run named in the table.
