@@ -231,8 +231,8 @@ SIGNOFF_STEPS := test partition-final partition-signoff top top-signoff \
   partition-check-floorplan top-check-floorplan top-check-fill epoch-partition epoch-top \
   scan-shift-partition scan-shift-top flat-timing current-density-partition current-density-top \
   partition-equiv top-equiv \
-  epoch-fault scan-shift-fault floorplan-fault flat-timing-fault top-check-fill-fault top-equiv-fault \
-  current-density-fault
+  epoch-fault scan-shift-fault scan-reset-fault floorplan-fault flat-timing-fault top-check-fill-fault \
+  top-equiv-fault current-density-fault
 
 signoff:
 	@mkdir -p $(BUILD)/logs

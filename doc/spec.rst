@@ -940,8 +940,18 @@ chains 0, 1 and 2).
 * The SRAMs are covered by the memory BIST, not by scan. Scan does not control
   the SRAM contents, so patterns mask the DOUT registers after capture.
 
-A scan shift simulation runs a pattern through every chain with ``spi_cs_n``
-high, to show that no internally generated reset clears a chain.
+A scan shift check runs on each level's routed netlist with ``test_mode``,
+``scan_en`` and ``rst_n`` high, and at the top with ``spi_cs_n`` high, its idle
+level. It traces every chain from its output back to its input and fails on a
+flop whose asynchronous clear or preset is not held by those settings or is
+held active, so no reset from a synchronizer, a soft-reset bit or the frame
+logic can act on a chain. It then simulates a pattern of ones, zeros and a
+pseudo-random sequence through every chain, which takes both values through
+the reset synchronizers' and soft-reset registers' flops, since they are on
+the chains too. A deliberate fault at each level (``make scan-reset-fault``)
+takes the test-mode bypass away from one reset source, a channel's soft reset
+in the partition and the ``spi_cs_n`` frame reset at the top, and the check
+must fail on it.
 
 Fill
 ----

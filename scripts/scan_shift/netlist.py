@@ -262,6 +262,7 @@ class Cell:
         self.clock_pins = set()
         self.data = None        # Function of the next state
         self.async_pins = set()
+        self.async_functions = {}   # clear or preset -> Function
         self.enable = None      # Function of a latch's enable
         self.gate_enable = None
         self.gate_test = None
@@ -356,7 +357,9 @@ class Library:
                 del cell.functions[output]
             for name in ("clear", "preset"):
                 if name in storage.attributes:
-                    cell.async_pins |= set(Function(storage.attributes[name]).names)
+                    function = Function(storage.attributes[name])
+                    cell.async_functions[name] = function
+                    cell.async_pins |= set(function.names)
             if flop is not None:
                 cell.kind = "flop"
                 cell.data = Function(flop.attributes["next_state"])

@@ -129,6 +129,10 @@ class ChainTracer:
             for async_pin in cell.async_pins:
                 if constants.get(async_pin) is None:
                     raise ChainError(f"{instance.name}: {async_pin} is not held by the test settings")
+            for action, function in cell.async_functions.items():
+                if function.evaluate(constants) != 0:
+                    pins = ", ".join(function.names)
+                    raise ChainError(f"{instance.name}: the test settings hold its {action} active ({pins})")
             relevant, polarity = netlist.relevant_inputs(cell.data, constants)
             if not relevant:
                 raise ChainError(f"{instance.name} ({cell.name}) loads a constant in shift mode, "
