@@ -50,8 +50,8 @@ is closed when the run named in its last column passes.
      - high
      - The outline is planned at 1310 x 1064 um from 1.2 times the synthesized
        area and is set again from the placed and repaired area of the trial.
-     - the floorplan check script on the routed partition, in CI and in the
-       run table (not yet run, as no partition is routed)
+     - the floorplan check of the routed partition
+       (``make partition-check-floorplan``) and the run table: 62.0% in run P5
    * - R4
      - 0.466 mm² of top cells, 0.54 to 0.56 mm² after repair, filled 150 um
        arms of 0.708 mm² to 76 to 79%, while only about 0.29 mm² of the arms
@@ -60,8 +60,9 @@ is closed when the run named in its last column passes.
      - The arms are about 200 um wide, set from the trial. The beamformer
        moves to the middle of the west column, each arm holds logic along its
        length, and a stretch with no logic is at most 50 um wide.
-     - the floorplan check script on the placed top, for channel widths and
-       region utilization (not yet run, as the top is not placed)
+     - the floorplan check of the placed top (``make top-check-floorplan``),
+       for channel widths and region utilization, passing on T4; the widest
+       channel without logic is 41.6 um (T1)
    * - R5
      - ``rst_n`` rises while ``spi_sclk`` idles low. A release synchronizer on
        ``clk_spi`` needed the first two rising edges of the first frame, so
@@ -117,8 +118,8 @@ is closed when the run named in its last column passes.
      - The rails are fed by stacked vias from TopMetal1 straps, Metal5 straps
        sit only over the SRAMs, and pins are on Metal3 with Metal5 as a second
        layer.
-     - the layer checks of the floorplan check script, and the grid and IR
-       checks of the first full sign-off run (neither run yet)
+     - the layer checks of the floorplan check, and the grid and IR checks of
+       the sign-off runs P5 and T4 (partition drop VDD 0.1005%, VSS 0.140%)
    * - R10
      - ``A_ADDR`` needs 0.89 ns of hold at slow, and a register beside the SRAM
        gives 0.37 ns clock to Q, so about 264 pins failed by 0.57 ns at slow
@@ -138,28 +139,37 @@ is closed when the run named in its last column passes.
      - Each side of the boundary takes at most 40% of the period, the trees
        are balanced to within 0.2 ns at the port registers, and the shortest
        boundary path covers that skew, the hold time and 50 ps.
-     - the flat timing script, setup and hold at slow and fast across the
-       boundary (not built yet)
+     - flat timing (``make flat-timing``) at slow and fast across the
+       boundary on the layouts of P5 and T4: port-register skew 0.112 ns, flat
+       hold +0.099 ns at fast
    * - S1
      - The mixer negates the sample in two of its four phases, and the
        negation of -4 is +4, which a 3-bit output cannot hold.
      - medium
      - Samples are two's complement, and the mixer output is a signed 4-bit
        value.
-     - ``test=frontend``: a sample of -4 in each of the four phases
+     - ``test=frontend``: its unit-weight setting puts -4 on each antenna in a
+       different position of a period-4 pattern, so every mixer phase meets
+       one; it passes in P5 and T4, and fails on a mixer that negates in three
+       bits (run V1)
    * - S2
      - Nothing kept the fill of the final GDS out of the monitor keep-out, so
        the fill script of the PDK would fill it like any empty area.
      - medium
      - No-fill shapes are drawn over the keep-out on every filled layer before
        fill, and the final GDS is checked for fill there.
-     - the fill check of the final GDS (not built yet, because the GDS stage
-       comes later)
+     - the fill check of the final GDS (``make top-check-fill``): no fill in
+       the keep-out on nine layers in T4, and 61,526 shapes found in a GDS
+       filled without the no-fill shapes (``make top-check-fill-fault``, run
+       V1); T4's density deck passes with the keep-out empty
    * - S3
      - Internally generated resets (synchronizer outputs, soft-reset bits and
        the ``spi_cs_n`` frame reset) stay active during shift, so a pattern
        passing through their flops can clear the chains.
      - high
      - In test mode every asynchronous reset comes straight from ``rst_n``.
-     - the scan shift simulation through every chain with ``spi_cs_n`` high
-       (not built yet)
+     - the scan shift check (``make scan-shift-top`` with ``spi_cs_n`` high,
+       ``make scan-shift-partition``): every chain flop's clear and preset
+       must be held inactive by the test settings, and a pattern passes
+       through every chain; it fails when the bypass of a soft reset or of
+       the frame reset is removed (``make scan-reset-fault``, run V1)

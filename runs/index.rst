@@ -92,4 +92,5 @@ corner with 0.05 ns. Area is standard-cell area without fill.
 
 The first mutant run of the top (M1) and the power, drop and current-density
 runs (W1) have their own records, as do the whole runs P4 and T3, and P5 and T4. The records are in
-this folder, one file for each run named in the table.
+this folder, one file for each run named in the table. V1 records the
+checks of the second plan review's cases on the layouts of P5 and T4.
