@@ -89,8 +89,19 @@ corner with 0.05 ns. Area is standard-cell area without fill.
      - 0
      - 0
      - 812,942 / 279,532
+   * - P6, T5
+     - both
+     - acffec3
+     - make signoff from a clean clone, SIGNOFF PASS at both levels
+     - +0.493 / +1.344
+     - 0
+     - +0.059 / +0.112
+     - 0
+     - 0
+     - 812,942 / 279,532
 
 The first mutant run of the top (M1) and the power, drop and current-density
 runs (W1) have their own records, as do the whole runs P4 and T3, and P5 and T4. The records are in
 this folder, one file for each run named in the table. V1 records the
-checks of the second plan review's cases on the layouts of P5 and T4.
+checks of the second plan review's cases on the layouts of P5 and T4, and
+P6 and T5 the first run of ``make signoff`` as one command.

@@ -12,7 +12,10 @@ front end, the beamformer and the SPI slave.
 Both levels are signed off: the sign-off command gives SIGNOFF PASS on the
 partition (run P5) and on the top (run T4), both built from commit e9cc23b
 in a build folder begun empty, and the project's own checks pass on the
-same layouts. `signoff/pending` is empty.
+same layouts. `make signoff`, run as one command from a clean clone of
+commit acffec3 (runs P6 and T5), rebuilt both levels to the same bytes, gave
+SIGNOFF PASS at both and passed every own check and deliberate fault.
+`signoff/pending` is empty.
 
 ## RTL freeze
 
@@ -48,7 +51,7 @@ review finding or a failing test.
 | Static IR drop, top | 1.2% | VDD 0.848%, VSS 1.006% | T4, e9cc23b |
 | Current density, worst item | under 100% of 70% of the LEF limit | partition 24.2%, top 62.6% | `make current-density-*` on P5, T4 |
 | Epoch strobe to dump registers | 4 stages, all channels | 24 of 24 channels in the routed netlists | `make epoch-top`, a90e8c0 |
-| Scan shift, top | every chain | 3 chains of 10,937 flops, spi_cs_n high | `make scan-shift-top`, 62868eb |
+| Scan shift, top | every chain, no reset active or free | 3 chains of 10,937 flops, spi_cs_n high | `make scan-shift-top`, P6 and T5, acffec3 |
 | Equivalence with the RTL | proved | partition and top final netlists | `make partition-equiv`, `make top-equiv` |
 | Throughput | 24 samples per core cycle | 24.000 in the workload run | bench `test=workload` |
 | Coverage, lines and branches | 90% | pass at both levels; top 100% lines, 99.75% branches | P5, T4 |
@@ -104,8 +107,6 @@ continuous integration runs.
 
 ## Open items
 
-- `make signoff` was not run as one command. Its steps were run one by one
-  on a build begun empty (runs P5 and T4).
 - Mutants that no test from the specification reaches survive. At the top:
   the guard that blocks SRAM access while `BIST_EN` changes (BIST starts
   only with every channel in reset), a clock gate's test enable and the
