@@ -12,7 +12,7 @@ PARTITION = {
     "sram": "RM_IHPSG13_1P_256x32_c2_bm_bist",
     "srams": 6,
     "utilization_pct": 63.0,
-    "routed_tolerance_pct": 2.0,
+    "routed_band_pct": (63.0, 64.0),
     "pin_layers": {"Metal3", "Metal5"},
     "top_signal_layer": "Metal5",
     "chains": 3,
@@ -228,8 +228,9 @@ def check_partition(db, block):
     utilization = 100.0 * (std + macro) / core_area
     target = PARTITION["utilization_pct"]
     if routed:
-        check(abs(utilization - target) <= PARTITION["routed_tolerance_pct"],
-              f"routed utilization {utilization:.1f}% within {PARTITION['routed_tolerance_pct']} points of {target}%")
+        low, high = PARTITION["routed_band_pct"]
+        check(low <= utilization <= high,
+              f"routed utilization {utilization:.2f}% within {low}% to {high}%")
     else:
         check(utilization <= target, f"placed utilization {utilization:.1f}% at most {target}% before the tree and repair")
 

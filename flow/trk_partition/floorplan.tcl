@@ -14,20 +14,28 @@ set_dont_use $dont_use
 
 # Outline
 # Utilization is counted on the routed block. With A the synthesized
-# standard-cell area (659,238 um2) and M the six SRAMs (296,931 um2), the
-# first trial placed and repaired 1.22 A, scan flops included, and the clock
-# tree and hold repair add about 3% more, so the routed cells come to about
-# 1.26 A (830,600 um2). At 63% that needs (1.26 A + M) / 0.63 = 1.790 mm2 of
-# core. The width holds three SRAMs side by side with their gaps and an east
-# strip for the common logic (1305.6 um of core), so the core is 363 rows
-# (1372.14 um) high. The core sits one row inside the die at the bottom and
-# top, so the outer rails stay inside the outline, and 2.4 um inside at the
-# sides, clear of the pins. Both sizes are whole sites (0.48 um) and rows
-# (3.78 um).
+# standard-cell area and M the six SRAMs, the routed cells of P5 came to
+# 1.258 A (812,942 um2 from 646,385 um2), scan flops, the clock tree and
+# repair included. The width holds three SRAMs side by side with their gaps
+# and an east strip for the common logic (1305.6 um of core), and the core
+# gets as many rows as bring (1.258 A + M) to 63.5%, the middle of the
+# band that the routed block must reach. The core sits one row inside the
+# die at the bottom and top, so the outer rails stay inside the outline,
+# and 2.4 um inside at the sides, clear of the pins. Both sizes are whole
+# sites (0.48 um) and rows (3.78 um).
+set routed_factor 1.258
+set target_utilization 0.635
+set row_height 3.78
 set die_width 1310.40
-set die_height 1379.70
 set core_x 2.4
-set core_y 3.78
+set core_y $row_height
+lassign [block_areas] synthesized_area macro_area
+set core_width [expr {$die_width - 2 * $core_x}]
+set core_rows [expr {int(ceil(($routed_factor * $synthesized_area + $macro_area)
+  / $target_utilization / $core_width / $row_height))}]
+set die_height [expr {$core_rows * $row_height + 2 * $core_y}]
+flow_note [format "outline %.2f x %.2f um, %d rows, for %.0f um2 of cells and %.0f um2 of SRAMs" \
+  $die_width $die_height $core_rows $synthesized_area $macro_area]
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_x $core_y [expr {$die_width - $core_x}] [expr {$die_height - $core_y}]]
@@ -120,14 +128,13 @@ foreach {name names start end} $windows {
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 4 -min_distance_in_tracks
 
 # Swap flops for scan flops
-lassign [block_areas] synthesized_area macro_area
 source scripts/scan_swap.tcl
 
 # Report the floorplan
 lassign [block_areas] cell_area macro_area
 set core [[ord::get_db_block] getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / 1e6}]
-set projected [expr {100.0 * (1.26 * $synthesized_area + $macro_area) / $core_area}]
+set projected [expr {100.0 * ($routed_factor * $synthesized_area + $macro_area) / $core_area}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 flow_note [format "synthesized cells %.0f um2, after scan swap %.0f um2, SRAMs %.0f um2, core %.0f um2" \
   $synthesized_area $cell_area $macro_area $core_area]
