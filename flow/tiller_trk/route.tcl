@@ -70,8 +70,10 @@ check_placement -verbose
 # Metal2 carries most pin access under the rails, so its capacity is cut
 # most, and Metal3 a little. The spine is sparse, and the only crowded spot
 # is the mouth of the horizontal arm at the beamformer, which the detailed
-# router clears, so the upper layers keep all of their tracks.
-set_global_routing_layer_adjustment Metal2 0.15
+# router clears, so the upper layers keep all of their tracks. A cut of 0.15
+# on Metal2 left one track short beside the north end of the southeast
+# partition's pins, in the replica strip, whose cells fill 4% of it.
+set_global_routing_layer_adjustment Metal2 0.10
 set_global_routing_layer_adjustment Metal3 0.05
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.0
 
