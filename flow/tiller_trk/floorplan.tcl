@@ -319,6 +319,14 @@ set pad_groups [list \
   IO_SOUTH $se_centre_x [supply_pair IOVdd IOVss south 0]]
 
 # Place the pads
+# The east and west core supply pairs are joined by the grid's own TopMetal2
+# straps, which run every 40 um for each net, VDD 6 um and VSS 26 um above
+# the core's lower edge. A VDD pad whose lower edge lies 19 um below a VDD
+# strap's axis, with its VSS pad next above it, takes two straps of its net
+# into each pad's core-side pin, so those groups are moved to the nearest
+# such place. Left where they fell, three of the four pads took one strap.
+set strap_pitch 40.0
+set vdd_strap_axis [expr {$core_y + 6.0}]
 set placed_pads 0
 foreach {row centre pads} $pad_groups {
   set span [expr {[llength $pads] * $pad_pitch - ($pad_pitch - $pad_w)}]
@@ -329,6 +337,13 @@ foreach {row centre pads} $pad_groups {
     set location [expr {$row_end - ($pad_pitch - $pad_w) - $span}]
   } else {
     set location [expr {round($centre - $span / 2)}]
+  }
+  if {$row in {IO_EAST IO_WEST} && [[[lindex $pads 0] getMaster] getName] eq "sg13g2_IOPadVdd"} {
+    set phase [expr {fmod($location - $vdd_strap_axis + 19.0, $strap_pitch)}]
+    set phase [expr {$phase < 0 ? $phase + $strap_pitch : $phase}]
+    set shift [expr {$phase > $strap_pitch / 2 ? $strap_pitch - $phase : -$phase}]
+    set location [expr {round($location + $shift)}]
+    flow_note [format "%s supply pads moved %.2f um onto the chip straps" $row $shift]
   }
   foreach pad $pads {
     place_pad -row $row -location $location [$pad getName]

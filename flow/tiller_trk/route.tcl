@@ -67,13 +67,13 @@ detailed_placement
 check_placement -verbose
 
 # Global routing capacity
-# Metal2 carries most pin access under the rails, so its capacity is cut
-# most, and Metal3 a little. The spine is sparse, and the only crowded spot
-# is the mouth of the horizontal arm at the beamformer, which the detailed
-# router clears, so the upper layers keep all of their tracks. A cut of 0.15
-# on Metal2 left one track short beside the north end of the southeast
-# partition's pins, in the replica strip, whose cells fill 4% of it.
-set_global_routing_layer_adjustment Metal2 0.10
+# The spine is sparse, and the only crowded spot is the mouth of the
+# horizontal arm at the beamformer, which the detailed router clears, so
+# Metal2 and the upper layers keep all of their tracks and Metal3 gives up
+# a little. Any cut on Metal2 for pin access left one track short at the
+# inner corner of the cross beside the southeast partition, where twelve
+# register bus nets turn from the east arm into the vertical arm.
+set_global_routing_layer_adjustment Metal2 0.0
 set_global_routing_layer_adjustment Metal3 0.05
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.0
 
