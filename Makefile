@@ -179,6 +179,8 @@ partition-clean:
 -include flow/checks.mk
 -include flow/power.mk
 -include flow/flat.mk
+-include flow/handoff.mk
+-include flow/bist.mk
 
 .PHONY: help versions
 help:
@@ -211,8 +213,9 @@ doc-images: doc/img/trk_partition.png doc/img/tiller_trk.png
 .PHONY: doc-images
 
 # Whole sign-off
-# Both levels are rebuilt from the RTL to GDS, the sign-off command judges
-# each, and the project's own checks and their deliberate faults follow.
+# Both levels are rebuilt from the RTL to GDS, the drop runs' feed points
+# are held to the top's layout, the sign-off command judges each level, and
+# the project's own checks and their deliberate faults follow.
 # Every step runs, and the summary names those that failed.
 # Only SIGNOFF PASS passes here, since an open item still leaves the level
 # unsigned.
@@ -227,12 +230,12 @@ top-signoff: $(TOP_BUILD)/final.gds
 	@mkdir -p $(BUILD)/logs
 	$(call signoff_whole,$(TOP))
 
-SIGNOFF_STEPS := test partition-final partition-signoff top top-signoff \
+SIGNOFF_STEPS := test partition-final top feed-points-check partition-signoff top-signoff \
   partition-check-floorplan top-check-floorplan top-check-fill epoch-partition epoch-top \
   scan-shift-partition scan-shift-top flat-timing current-density-partition current-density-top \
   partition-equiv top-equiv \
   epoch-fault scan-shift-fault scan-reset-fault floorplan-fault flat-timing-fault top-check-fill-fault \
-  top-equiv-fault current-density-fault
+  top-equiv-fault current-density-fault feed-points-fault
 
 signoff:
 	@mkdir -p $(BUILD)/logs

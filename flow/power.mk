@@ -31,3 +31,35 @@ current-density-fault:
 	$(call expect_failure,current-density-fault,$(call current_density,$(CURRENT_FAULT)) --odb $(PART_IR_RUN)/layout/final.odb,$(CURRENT_FAULT)/check.log,FAIL VDD Metal1: worst [0-9.]+% of its limit)
 
 .PHONY: current-density-partition current-density-top current-density-fault
+
+# Supply feed points
+# The script rewrites the generated blocks of both [power] tables from the
+# top layout. The targets name no layout file as a prerequisite, so that no
+# stage is rebuilt for them, and the script fails where the layout is
+# missing. The partition takes the pattern of the south pair, which gave the
+# higher drop when both patterns were run.
+FEED_DEF ?= $(TOP_BUILD)/final.def
+FEED_PARTITIONS := u_part_sw u_part_se
+feed_points = openroad -python -exit scripts/feed_points.py -- --def $(FEED_DEF) --lef $(TOP_LEFS) \
+  --top-config $(1) --partition-config $(2) --partitions $(FEED_PARTITIONS)
+
+feed-points:
+	@mkdir -p $(POWER_BUILD)
+	$(call feed_points,signoff/$(TOP).toml,signoff/$(PART).toml) 2>&1 | tee $(POWER_BUILD)/feed_points.log
+
+feed-points-check:
+	@mkdir -p $(POWER_BUILD)
+	$(call feed_points,signoff/$(TOP).toml,signoff/$(PART).toml) --check 2>&1 | tee $(POWER_BUILD)/feed_points_check.log
+
+# Judge copies of the tables in which the top's first VSS point has moved to x = 0
+FEED_FAULT := $(POWER_BUILD)/feed_fault
+
+feed-points-fault:
+	rm -rf $(FEED_FAULT)
+	mkdir -p $(FEED_FAULT)
+	cp signoff/$(TOP).toml signoff/$(PART).toml $(FEED_FAULT)/
+	sed -i '/^sources\.VSS = \[/{n;s/\(\["TopMetal[12]", \)[0-9.]*/\10.000/;}' $(FEED_FAULT)/$(TOP).toml
+	! cmp -s signoff/$(TOP).toml $(FEED_FAULT)/$(TOP).toml
+	$(call expect_failure,feed-points-fault,$(call feed_points,$(FEED_FAULT)/$(TOP).toml,$(FEED_FAULT)/$(PART).toml) --check,$(FEED_FAULT)/check.log,FAIL .*$(TOP).toml: committed feed points match the layout)
+
+.PHONY: feed-points feed-points-check feed-points-fault
