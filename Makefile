@@ -235,7 +235,8 @@ SIGNOFF_STEPS := test partition-final top feed-points-check partition-signoff to
   scan-shift-partition scan-shift-top flat-timing current-density-partition current-density-top \
   partition-equiv top-equiv \
   epoch-fault scan-shift-fault scan-reset-fault floorplan-fault flat-timing-fault top-check-fill-fault \
-  top-equiv-fault current-density-fault feed-points-fault
+  top-equiv-fault current-density-fault feed-points-fault \
+  handoff power-reports handoff-manifest-fault handoff-abstract-fault
 
 signoff:
 	@mkdir -p $(BUILD)/logs

@@ -30,7 +30,21 @@ current-density-fault:
 	python3 tests/faults/current_scaled.py $(PART_IR_RUN)/ir $(CURRENT_FAULT)/ir
 	$(call expect_failure,current-density-fault,$(call current_density,$(CURRENT_FAULT)) --odb $(PART_IR_RUN)/layout/final.odb,$(CURRENT_FAULT)/check.log,FAIL VDD Metal1: worst [0-9.]+% of its limit)
 
-.PHONY: current-density-partition current-density-top current-density-fault
+# Drop and current density reports at 1.25 times the workload's power
+# Each level's full reports go into its hand-off folder, and the top's also
+# give the chip's drop, the partition's added to the top's.
+power_report = python3 scripts/handoff/power_report.py --scale $(CURRENT_SCALE) --share $(CURRENT_SHARE)
+
+power-reports: current-density-partition current-density-top
+	$(power_report) --run $(PART_IR_RUN) --config signoff/$(PART).toml \
+	  --density $(POWER_BUILD)/current_density_partition.log --out $(HANDOFF_PART) \
+	  2>&1 | tee $(POWER_BUILD)/power_report_partition.log
+	$(power_report) --run $(TOP_IR_RUN) --config signoff/$(TOP).toml \
+	  --partition-run $(PART_IR_RUN) --partition-config signoff/$(PART).toml \
+	  --density $(POWER_BUILD)/current_density_top.log --out $(HANDOFF_TOP) \
+	  2>&1 | tee $(POWER_BUILD)/power_report_top.log
+
+.PHONY: current-density-partition current-density-top current-density-fault power-reports
 
 # Supply feed points
 # The script rewrites the generated blocks of both [power] tables from the
