@@ -372,16 +372,22 @@ def check_top(db, block):
                 edge = max(edge, end)
             return max(gap, high - edge)
 
+        # Windows of one segment along an arm, the last one ending at the
+        # arm's end, so that no window reaches past the partitions
+        def windows(low, high):
+            starts = list(range(low, high - segment, segment)) + [high - segment]
+            return [(start, start + segment) for start in starts]
+
         worst = 0.0
         # Vertical arm: between the west and east columns, along y
         x0, x1 = max(nw.xMax(), sw.xMax()), min(ne.xMin(), se.xMin())
-        for y in range(min(sw.yMin(), se.yMin()), max(nw.yMax(), ne.yMax()), segment):
-            spans = [(c.xMin(), c.xMax()) for c in cells if c.yMax() > y and c.yMin() < y + segment]
+        for low, high in windows(min(sw.yMin(), se.yMin()), max(nw.yMax(), ne.yMax())):
+            spans = [(c.xMin(), c.xMax()) for c in cells if c.yMax() > low and c.yMin() < high]
             worst = max(worst, um(block, widest_gap(x0, x1, spans)))
         # Horizontal arm: between the north and south rows, along x
         y0, y1 = max(sw.yMax(), se.yMax()), min(nw.yMin(), ne.yMin())
-        for x in range(min(nw.xMin(), sw.xMin()), max(ne.xMax(), se.xMax()), segment):
-            spans = [(c.yMin(), c.yMax()) for c in cells if c.xMax() > x and c.xMin() < x + segment]
+        for low, high in windows(min(nw.xMin(), sw.xMin()), max(ne.xMax(), se.xMax())):
+            spans = [(c.yMin(), c.yMax()) for c in cells if c.xMax() > low and c.xMin() < high]
             worst = max(worst, um(block, widest_gap(y0, y1, spans)))
         check(worst <= limit, f"widest stretch between partitions without logic {worst:.1f} um, at most {limit} um")
 
