@@ -475,9 +475,16 @@ area of the trial, and the size that the routed partition reaches becomes a die
 area goal of the top at RTL freeze.
 
 The trial (run P1) synthesized 0.646 mm² of cells, not 0.484 mm², and
-placement grew them by 1.22 times. The outline is therefore
+placement grew them by 1.22 times. The first routed outline was
 (1.26 x 0.646 + 0.297) / 0.63 = 1.79 mm², or 1310.40 x 1379.70 um, and the
-routed block reaches 62.0% (run P2).
+routed block reached 62.0% (runs P2 to P6), below the specification's 63%.
+
+The outline is now sized from the routed block of P5, whose cells came to
+1.258 times the synthesized area. The floorplan gives the core as many rows
+as bring (1.258 x 0.646 + 0.297) mm² to 63.5%, the middle of the band of
+63% to 64% that the routed block must reach: 355 rows, an outline of
+1310.40 x 1349.46 um (1.768 mm²). The smaller outline takes slightly more
+repair, and the routed block reaches 63.83% (run P7).
 
 Macros and pins
 ~~~~~~~~~~~~~~~
@@ -583,8 +590,8 @@ up to whole sites across and whole rows up (planned):
 
 The trial (run T1) replaced these planned sizes. Its top logic is
 0.22 mm², so arms of 200 um could not be filled along their width, and the
-arms are 100 um wide. With the routed partition 1379.70 um tall, the core
-is 3161.28 x 2906.82 um and the die 3881.28 x 3632.58 um.
+arms are 100 um wide. With the routed partition 1349.46 um tall, the core
+is 3161.28 x 2846.34 um and the die 3881.28 x 3572.10 um (13.864 mm²).
 
 This leaves about 2.0 mm² of core outside the partitions and the keep-out. The
 arms take 1.0 mm² of it, the west column 0.84 mm² and the margins the rest.

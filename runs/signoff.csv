@@ -2,31 +2,31 @@ name,figure,value
 tiller_trk,bench_samples_per_cycle,24
 tiller_trk,bench_tracking_end_ns,3.0361e+06
 tiller_trk,bench_tracking_start_ns,2.248e+06
-tiller_trk,cell_area_um2,279532
-tiller_trk,core_area_um2,9.18927e+06
-tiller_trk,die_area_um2,1.40991e+07
+tiller_trk,cell_area_um2,277340
+tiller_trk,core_area_um2,8.99808e+06
+tiller_trk,die_area_um2,1.38643e+07
 tiller_trk,excepted_endpoints,5284
 tiller_trk,exceptions,17
-tiller_trk,hold_slack_ns,0.111518
+tiller_trk,hold_slack_ns,0.132399
 tiller_trk,max_delays_ns,16.578
 tiller_trk,period_ns,6.578
-tiller_trk,power_mw,288.741
-tiller_trk,setup_slack_ns,1.34397
-tiller_trk,synth_cells,13524
+tiller_trk,power_mw,293.899
+tiller_trk,setup_slack_ns,1.00968
+tiller_trk,synth_cells,13552
 tiller_trk,timed_endpoints,17049
-tiller_trk,wire_length_um,1.45519e+06
+tiller_trk,wire_length_um,1.45986e+06
 trk_partition,bench_samples_per_cycle,24
 trk_partition,bench_tracking_end_ns,3.0361e+06
 trk_partition,bench_tracking_start_ns,2.248e+06
-trk_partition,cell_area_um2,812942
-trk_partition,core_area_um2,1.79147e+06
-trk_partition,die_area_um2,1.80796e+06
+trk_partition,cell_area_um2,821357
+trk_partition,core_area_um2,1.75198e+06
+trk_partition,die_area_um2,1.76833e+06
 trk_partition,excepted_endpoints,0
 trk_partition,exceptions,3
-trk_partition,hold_slack_ns,0.059273
+trk_partition,hold_slack_ns,0.053222
 trk_partition,period_ns,6.578
-trk_partition,power_mw,64.5871
-trk_partition,setup_slack_ns,0.493187
+trk_partition,power_mw,65.9507
+trk_partition,setup_slack_ns,0.673846
 trk_partition,synth_cells,35214
 trk_partition,timed_endpoints,54466
-trk_partition,wire_length_um,2.27097e+06
+trk_partition,wire_length_um,2.23745e+06
