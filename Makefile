@@ -219,7 +219,12 @@ doc-images: doc/img/trk_partition.png doc/img/tiller_trk.png
 # Every step runs, and the summary names those that failed.
 # Only SIGNOFF PASS passes here, since an open item still leaves the level
 # unsigned.
-signoff_whole = signoff run -j $(THREADS) signoff/$(1).toml 2>&1 | tee $(BUILD)/logs/signoff_run_$(1).log; \
+# The sign-off command's verdicts do not depend on how many jobs it runs,
+# so SIGNOFF_JOBS may go above the THREADS that the layout is pinned to.
+# make release runs the same steps with the release bars.
+SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_FLAGS ?=
+signoff_whole = signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/$(1).toml 2>&1 | tee $(BUILD)/logs/signoff_run_$(1).log; \
   tail -n 1 $(BUILD)/logs/signoff_run_$(1).log | grep -q '^SIGNOFF PASS'
 
 partition-signoff: $(PART_BUILD)/final.gds partition-abstract
@@ -232,10 +237,10 @@ top-signoff: $(TOP_BUILD)/final.gds
 
 SIGNOFF_STEPS := test partition-final top feed-points-check partition-signoff top-signoff \
   partition-check-floorplan top-check-floorplan top-check-fill epoch-partition epoch-top \
-  scan-shift-partition scan-shift-top flat-timing current-density-partition current-density-top \
+  scan-shift-partition scan-shift-top chip-bist flat-timing current-density-partition current-density-top \
   partition-equiv top-equiv \
   epoch-fault scan-shift-fault scan-reset-fault floorplan-fault flat-timing-fault top-check-fill-fault \
-  top-equiv-fault current-density-fault feed-points-fault \
+  top-equiv-fault current-density-fault feed-points-fault chip-bist-fault \
   handoff power-reports handoff-manifest-fault handoff-abstract-fault
 
 signoff:
@@ -252,4 +257,7 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
-.PHONY: partition-signoff top-signoff signoff
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+
+.PHONY: partition-signoff top-signoff signoff release
