@@ -82,7 +82,8 @@
       "+test=errors",
       "+test=resets +verilator+rand+reset+2",
       "+test=frontend",
-      "+test=bist"
+      "+test=bist",
+      "+test=testmode"
     ]
   },
   "spec": "doc/spec.rst",

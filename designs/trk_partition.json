@@ -72,7 +72,8 @@
       "+test=errors",
       "+test=resets +verilator+rand+reset+2",
       "+test=frontend",
-      "+test=bist"
+      "+test=bist",
+      "+test=testmode"
     ],
     "instance": "dut.u_part_nw"
   },

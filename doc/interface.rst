@@ -421,3 +421,31 @@ outstanding
 ``FE_RESET`` during sample traffic      Capture and FIFO clear, beam bus invalid
                                         until the FIFO is half full again.
 ======================================= ==========================================
+
+Test mode
+---------
+
+While ``test_mode`` is high, ``clk_core`` clocks every register, and ``irq``,
+``epoch`` and ``spi_miso`` show the outputs of scan chains 0, 1 and 2 in every
+cycle. They never show the interrupt, the epoch marker or the SPI shift
+register. ``sample_clk``, ``spi_sclk`` and ``spi_cs_n`` have no effect.
+
+With ``scan_en`` high, each rising edge of ``clk_core`` moves every chain on by
+one flop, and ``spi_mosi`` and the sample pins other than the scan inputs do
+not change what the chains carry. The shift reaches every register of every
+channel, including a channel that is disabled and so has its clock gate off in
+functional mode, because ``scan_en`` opens every channel clock gate. A bit
+driven on ``sample_data[k]`` appears at the output of chain ``k`` after as many
+rising edges as the chain holds flops, about 10,937 in each chain of the
+chip. The exact lengths follow the stitching of the layout and are given in
+the integration notes. With ``scan_en`` low, each edge of ``clk_core`` captures the functional
+next state, and the channel clock gates follow their functional enables.
+
+The chains are stitched in the layout. Until then the partitions tie their
+scan outputs low, so a simulation of the RTL, or of a netlist whose partitions
+are not yet stitched, shows 0 on the three outputs for as long as
+``test_mode`` is high.
+
+The registers hold scan data when test mode ends. To return to functional
+mode, take ``rst_n`` low, then take ``test_mode`` and ``scan_en`` low, and
+release ``rst_n`` as after power-up.

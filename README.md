@@ -109,13 +109,20 @@ continuous integration runs.
 
 - Mutants that no test from the specification reaches survive. At the top:
   the guard that blocks SRAM access while `BIST_EN` changes (BIST starts
-  only with every channel in reset), a clock gate's test enable and the
-  `spi_miso` test multiplexer (both need scan mode), the reset of a fetch
-  flag (it only delays the first fetch) and a fetch queue count that the
-  refill never lets fall so low. In the partition: the register read
-  stage's write enable, start readiness inside the ten-cycle arming window,
-  the BIST wait count (moves DONE by one cycle) and the BIST second
-  operation (same contents and timing on fault-free SRAMs).
+  only with every channel in reset), the reset of a fetch flag (it only
+  delays the first fetch), a fetch queue count that the refill never lets
+  fall so low, and the test enable of a channel's datapath clock gate. The
+  test enable changes no pin of the RTL in any mode. Functional mode holds
+  `scan_en` low, the RTL has no scan chains and ties the scan outputs low,
+  and test mode ends in `rst_n`, which clears every flop behind the gate. On
+  the chip a stuck test enable breaks the chains, which the bench run
+  `test=testmode` sees on the routed partition, where it passes a marker
+  through every chain while the channels are disabled. In the partition: the
+  register read stage's write enable, start readiness inside the ten-cycle
+  arming window (two mutants, one of which makes a channel fetch SRAM words
+  for a secondary code held in its register), the BIST wait count (moves
+  DONE by one cycle) and the BIST second operation (same contents and timing
+  on fault-free SRAMs).
 - The specification fixes neither the sample edge that releases
   `FE_RESET` nor the capture latency, so the FIFO drain test checks a range
   of sample counts rather than an exact one.
