@@ -99,9 +99,21 @@ corner with 0.05 ns. Area is standard-cell area without fill.
      - 0
      - 0
      - 812,942 / 279,532
+   * - P7, T6
+     - both
+     - c5d2160 (layout), 0ab298c
+     - 63% outline, SIGNOFF PASS partition, top whole run with power, drop and levels run again
+     - +0.674 / +1.010
+     - 0
+     - +0.053 / +0.132
+     - 0
+     - 0
+     - 821,357 / 277,340
 
 The first mutant run of the top (M1) and the power, drop and current-density
 runs (W1) have their own records, as do the whole runs P4 and T3, and P5 and T4. The records are in
 this folder, one file for each run named in the table. V1 records the
 checks of the second plan review's cases on the layouts of P5 and T4, and
 P6 and T5 the first run of ``make signoff`` as one command.
+P7 and T6 record the move of the partition to 63% utilization, and H1 the
+first build of the hand-off views, on the layouts of P6 and T5.

@@ -29,33 +29,35 @@ review finding or a failing test.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock | 6.578 ns (152 MHz) | 6.578 ns at both levels | P3, T2 |
-| Partition setup WNS, func, slow | at least 0 | +0.493 ns | P5, e9cc23b |
-| Partition hold WNS, func, fast | at least 0 | +0.059 ns | P5, e9cc23b |
-| Partition shift setup / hold | at least 0 | +21.113 / +0.059 ns | P5, e9cc23b |
-| Top setup WNS, func, slow | at least 0 | +1.344 ns | T4, e9cc23b |
-| Top hold WNS, func, fast | at least 0 | +0.137 ns | T4, e9cc23b |
-| Top shift setup / hold | at least 0 | +4.721 / +0.112 ns | T4, e9cc23b |
-| Flat setup / hold, func (slow / fast) | at least 0 | +0.550 / +0.099 ns | `make flat-timing`, P5 and T4 layouts |
-| Flat setup / hold, shift (slow / fast) | at least 0 | +3.301 / +0.099 ns | `make flat-timing`, P5 and T4 layouts |
-| Port registers across the boundary (R11) | within 0.2 ns | 0.112 ns (flat, slow) | `make flat-timing`, P5 and T4 layouts |
-| Partition utilization, routed | 63% | 62.0% | P3 |
-| Plain channel between partitions | at most 50 um | 41.6 um | T1, c2b0c32 |
-| Partition cells | 27,000 planned, 54,000 allowed | 35,214 (33,433 without buffers) | P3 |
-| Top cells of its own | 26,000 planned | 13,574 synthesized, 16,353 routed | T1, T2 |
-| Partition outline | 1310 x 1064 um planned | 1310.40 x 1379.70 um | P3 |
-| Die | 3980 x 3090 um planned | 3881.28 x 3632.58 um, core 3161.28 x 2906.82 um | T2 |
-| DRC and LVS, partition | clean | clean on the filled layout | P5, e9cc23b |
-| DRC and LVS, top | clean | clean, with fill and seal ring | T4, e9cc23b |
-| Power, workload, typical | planned 200 mW | partition 64.59 mW, chip 288.74 mW, over 13 epochs of full tracking | P5, T4 |
-| Static IR drop, partition | 0.4% | VDD 0.1005%, VSS 0.140% | P5, e9cc23b |
-| Static IR drop, top | 1.2% | VDD 0.848%, VSS 1.006% | T4, e9cc23b |
-| Current density, worst item | under 100% of 70% of the LEF limit | partition 24.2%, top 62.6% | `make current-density-*` on P5, T4 |
-| Epoch strobe to dump registers | 4 stages, all channels | 24 of 24 channels in the routed netlists | `make epoch-top`, a90e8c0 |
-| Scan shift, top | every chain, no reset active or free | 3 chains of 10,937 flops, spi_cs_n high | `make scan-shift-top`, P6 and T5, acffec3 |
-| Equivalence with the RTL | proved | partition and top final netlists | `make partition-equiv`, `make top-equiv` |
+| Partition setup WNS, func, slow | at least 0 | +0.674 ns (P5: +0.493) | P7 |
+| Partition hold WNS, func, fast | at least 0 | +0.053 ns (P5: +0.059) | P7 |
+| Partition shift setup / hold | at least 0 | +20.764 / +0.053 ns | P7 |
+| Top setup WNS, func, slow | at least 0 | +1.010 ns (T4: +1.344) | T6 |
+| Top hold WNS, func, fast | at least 0 | +0.132 ns (T4: +0.137) | T6 |
+| Top shift setup / hold | at least 0 | +4.290 / +0.132 ns | T6 |
+| Flat setup / hold, func (slow / fast) | at least 0 | +0.688 / +0.097 ns | `make flat-timing`, P7 and T6 layouts |
+| Flat setup / hold, shift (slow / fast) | at least 0 | +2.657 / +0.097 ns | `make flat-timing`, P7 and T6 layouts |
+| Port registers across the boundary (R11) | within 0.2 ns | 0.112 ns (flat, slow) | `make flat-timing`, P7 and T6 layouts |
+| Partition utilization, routed | 63% (band 63.0 to 64.0%) | 63.83% | P7, `make partition-check-floorplan` |
+| Plain channel between partitions | at most 50 um | 41.6 um | T6, `make top-check-floorplan` |
+| Partition cells | 27,000 planned, 54,000 allowed | 35,214 synthesized | P7 |
+| Top cells of its own | 26,000 planned | 13,552 synthesized | T6 |
+| Partition outline, die area goal | at most 1,778,300 um2 | 1310.40 x 1349.46 um (1,768,332 um2) | P7 |
+| Die, die area goal | at most 13,925,000 um2 | 3881.28 x 3572.10 um (13,864,221 um2), core 3161.28 x 2846.34 um | T6 |
+| DRC and LVS, partition | clean | clean on the filled layout | P7 |
+| DRC and LVS, top | clean | clean, with fill and seal ring | T6 |
+| Power, workload, typical | planned 200 mW | partition 65.95 mW, chip 293.90 mW, over 13 epochs of full tracking | P7, T6 |
+| Static IR drop, partition | 0.4% | VDD 0.088%, VSS 0.084% | P7 |
+| Static IR drop, top | 1.2% | VDD 1.180%, VSS 0.767% | T6 |
+| Static IR drop, chip, at 1.25 times | 2% | VDD 1.58%, VSS 1.06% | P7 and T6 |
+| Current density at 1.25 times, worst item | under 100% of 70% of the LEF limit | partition 27.5%, top 49.0% | `make current-density-*` on P7, T6 |
+| Epoch strobe to dump registers | 4 stages, all channels | 24 of 24 channels in the routed netlists | `make epoch-top`, P7 and T6 |
+| Scan shift, top | every chain, no reset active or free | chains of 10,937, 10,936 and 10,938 flops, spi_cs_n high | `make scan-shift-top`, P7 and T6 |
+| Equivalence with the RTL | proved | partition and top final netlists | `make partition-equiv`, `make top-equiv`, P7 and T6 |
+| Memory BIST on the final netlists | passes, fault fails | passes on the top's and the partition's final netlists together (783 checks) | `make chip-bist`, P7 and T6 |
 | Throughput | 24 samples per core cycle | 24.000 in the workload run | bench `test=workload` |
-| Coverage, lines and branches | 90% | pass at both levels; top 100% lines, 99.75% branches | P5, T4 |
-| Mutants, all / control | 26 of 30 / 14 of 20 | top 27 / 18, partition 29 / 16 | P5, T4 |
+| Coverage, lines and branches | 90% | partition 100% / 100%, top 100% / 99.75% | P7, T6 |
+| Mutants, all / control | 26 of 30 / 14 of 20 | top 28 / 18, partition 29 / 16 | P7, T6 |
 
 Figures come from the runs in `runs/`, whose records give the reports'
 lines behind them.
@@ -64,8 +66,8 @@ lines behind them.
 
 | Level | Outline | Routed layers |
 |---|---|---|
-| `trk_partition` | 1310.40 x 1379.70 um, six 256 x 32 SRAMs in two rows | signals Metal1 to Metal5, grid Metal5 and TopMetal1 |
-| `tiller_trk` | die 3881.28 x 3632.58 um, core 3161.28 x 2906.82 um | signals Metal1 to TopMetal1, grid TopMetal1 and TopMetal2 |
+| `trk_partition` | 1310.40 x 1349.46 um, six 256 x 32 SRAMs in two rows | signals Metal1 to Metal5, grid Metal5 and TopMetal1 |
+| `tiller_trk` | die 3881.28 x 3572.10 um, core 3161.28 x 2846.34 um | signals Metal1 to TopMetal1, grid TopMetal1 and TopMetal2 |
 
 ## Using the repository
 
@@ -80,6 +82,9 @@ The flow targets build each level from its RTL, stage by stage, under
     make partition-final      # synthesis to routed database, GDS and views
     make top                  # the chip top to GDS with seal ring and fill
     make signoff              # both levels rebuilt, the whole sign-off runs and every own check
+    make release              # the same with the sign-off command's release bars
+    make handoff              # the hand-off views of the last make signoff build
+    make power-reports        # drop and current density at 1.25 times the workload's power
     make doc-images           # the pictures in doc/img
 
 Each stage reruns only when the content of its inputs changes.
@@ -101,12 +106,22 @@ continuous integration runs.
   and budgets.
 - `doc/interface.rst`: pins, registers, channel behaviour, resets and the
   outcome of requests that meet, for verification.
-- `doc/integration.rst`: notes for chip integration.
+- `doc/integration.rst`: the user guide for chip integration.
+- `doc/handoff.rst`: the hand-off views, how each is built and read, and the
+  power reports.
 - `doc/design_review.rst`: the plan review's findings and what covers each.
 - `runs/`: the table of runs and their records.
 
 ## Open items
 
+- The top's VDD drop is 1.180% against its 1.2% (T6). On the present core
+  height the north margin beside the partitions holds no VDD chip strap, so
+  the grid removes the VDD TopMetal1 straps that end there, and the vertical
+  arm is fed less directly from the north VDD pads. The record of P7 and T6
+  gives the cause and two fixes that were not tried.
+- The hand-off's netlists with supply ports have not been through LVS, and
+  the chip's timing views give IOVDD the core voltage of each corner. The IO
+  supply nets are not analysed for drop or current density.
 - Mutants that no test from the specification reaches survive. At the top:
   the guard that blocks SRAM access while `BIST_EN` changes (BIST starts
   only with every channel in reset), the reset of a fetch flag (it only
