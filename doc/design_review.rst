@@ -51,7 +51,7 @@ is closed when the run named in its last column passes.
      - The outline is planned at 1310 x 1064 um from 1.2 times the synthesized
        area and is set again from the placed and repaired area of the trial.
      - the floorplan check of the routed partition
-       (``make partition-check-floorplan``) and the run table: 62.0% in run P5
+       (``make partition-check-floorplan``) and the run table: 63.83% in run P7
    * - R4
      - 0.466 mm² of top cells, 0.54 to 0.56 mm² after repair, filled 150 um
        arms of 0.708 mm² to 76 to 79%, while only about 0.29 mm² of the arms

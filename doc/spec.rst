@@ -717,38 +717,38 @@ each partition counts with the power of its own whole run.
      - Registers
      - SRAMs
    * - partition
-     - 64.6 mW
+     - 66.0 mW
      - 14.4 mW
      - 41.8 mW
      - 0.3 mW
    * - top, own cells
-     - 30.3 mW
+     - 30.1 mW
      - 6.8 mW
      - 17.6 mW
      -
    * - chip
-     - 288.7 mW
+     - 293.9 mW
      -
      -
      -
 
-The totals come from the whole runs P5 and T4, and the split into clock,
-registers and SRAMs from the power run W1, whose window was 0.3 mW lower.
+The totals come from the whole runs P7 and T6, and the split into clock,
+registers and SRAMs from the power run W1 on the earlier outline, whose
+partition drew 1.4 mW less.
 
-At 1.20 V the chip draws 240 mA, and 300 mA at 1.25 times, about 50 mA for
+At 1.20 V the chip draws 245 mA, and 306 mA at 1.25 times, about 51 mA for
 each core supply pad.
 
 Feed points
 ~~~~~~~~~~~
 
 The partition is fed at the TopVia2 arrays of the top, where its TopMetal2
-straps cross the partition's TopMetal1 pins. They are read from the routed
-top DEF and given in partition coordinates as ``[power] sources``: 601
-points on VDD and 630 on VSS over ``u_part_nw`` and ``u_part_ne`` (R0, MY),
-and 584 and 630 over ``u_part_sw`` and ``u_part_se`` (MX, R180), whose rows
-lie 14.82 um higher in partition coordinates because the 40 um strap pitch
-of the top does not divide the partition height. The second pattern gives
-the higher drop, by 0.001 points, and is the one that sign-off uses.
+straps cross the partition's TopMetal1 pins, given in partition coordinates
+as ``[power] sources``. The pattern over ``u_part_sw`` and ``u_part_se``
+(MX, R180) is used, because the 40 um strap pitch of the top does not
+divide the partition height and, on the layout of T5, it gave the higher
+drop of the two patterns by 0.001 points. On the present layout it has 585
+points on VDD and 612 on VSS.
 
 The top is fed where the joints from its core ring meet the core-side supply
 pin of each of the twelve core supply pads, on TopMetal2 for VDD and on
@@ -757,7 +757,13 @@ through four TopMetal1 bars of at most 24 um across its pin span, and a VDD
 pad there through three TopMetal2 bars of 18.3 um, because metal wider than
 30 um needs slits. Each bar is a feed point. With only the one spine strap in
 each VSS pad's span, the VSS drop was 1.226% and one Metal1 rail carried
-100.6% of its current limit.
+100.6% of its current limit. The east and west supply pads are placed on the
+strap pitch, so that each takes two straps of its net. On the present layout
+the top has 16 feed points on VDD and 19 on VSS.
+
+Both lists are generated from the routed top DEF by
+``scripts/feed_points.py`` (``make feed-points``), and ``make signoff`` stops
+when the committed lists differ from the layout (``make feed-points-check``).
 
 Results
 ~~~~~~~
@@ -773,24 +779,31 @@ Results
      - Worst point
    * - partition
      - VDD
-     - 0.100%
+     - 0.088%
      - 0.4%
-     - 1.20 mV at (694.5, 687.8), mid-height between the SRAM rows
+     - 1.06 mV at (1299.8, 634.5), by the pin edge
    * - partition
      - VSS
-     - 0.140%
+     - 0.084%
      - 0.4%
-     - 1.68 mV at (642.0, 684.6)
+     - 1.01 mV at (958.8, 630.9)
    * - top
      - VDD
-     - 0.844%
+     - 1.180%
      - 1.2%
-     - 10.1 mV in the vertical arm between ``u_part_nw`` and ``u_part_ne``
+     - 14.2 mV at (2100.1, 2520.8), in the vertical arm between ``u_part_nw``
+       and ``u_part_ne``
    * - top
      - VSS
-     - 1.001%
+     - 0.767%
      - 1.2%
-     - 12.0 mV at the same place
+     - 9.21 mV at (757.4, 2033.9), in the west column
+
+These are runs P7 and T6. The north margin beside the partitions holds no
+VDD chip strap on this core height, so the grid removes the VDD TopMetal1
+straps that end there, and the VDD drop of the top is near its limit. In T4,
+with the taller partitions, the same happened to VSS (VDD 0.848%, VSS
+1.006%).
 
 The supply current density check (``make current-density-partition`` and
 ``make current-density-top``) reads the current of every grid segment and via
@@ -811,10 +824,10 @@ them between its TopMetal2 straps.
      - Share of its limit
    * - partition
      - VDD Metal1 rail
-     - 24.2% (0.170 mA/um on 0.44 um)
+     - 27.5% (0.193 mA/um on 0.44 um)
    * - top
-     - VSS TopMetal1 strap at the north edge
-     - 62.4%
+     - VSS TopMetal1 strap at the south edge
+     - 49.0%
 
 Timing budgets
 --------------
