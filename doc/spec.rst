@@ -696,7 +696,13 @@ Power and drop
 
 Power is measured on the sign-off workload run (``test=workload``), over the
 window in which all 24 channels track noise-like samples and the dumps are
-read at each epoch. The run prints the start of tracking as the figure
+read at each epoch. This is the peak workload, because noise-like samples
+toggle every correlator and integrator in every cycle and no mode of the
+chip clocks more logic. It is measured at the typical corner (1.20 V,
+25 °C), where the drop limits are set. The dynamic power at the fast
+corner's 1.32 V is (1.32 / 1.20)² = 1.21 times as high, which the factor of
+1.25 applied to the drop and current density covers, and the slow corner's
+1.08 V draws less. The run prints the start of tracking as the figure
 ``tracking_start_ns`` and the epoch that stops the channels as
 ``tracking_end_ns``, which ``[power] from_ns`` and ``to_ns`` name. The window
 holds 13 epochs of 9,216 core cycles. Before it the run only configures the
