@@ -33,7 +33,8 @@ def main():
     net = clock.group(1)
 
     # Swap the buffer that drives it for the delay cell, whose pins are named alike
-    driver = re.compile(r"^(\s*)(sg13g2_buf_\d+)(\s+(\S+)\s*\(\s*\.X\(\s*" + re.escape(net) + r"\s*\))", re.M)
+    # The netlist writer puts the pins in any order, so the whole pin list is searched.
+    driver = re.compile(r"^(\s*)(sg13g2_buf_\d+)(\s+(\S+)\s*\([^;]*?\.X\(\s*" + re.escape(net) + r"\s*\))", re.M | re.S)
     matches = list(driver.finditer(text))
     if len(matches) != 1:
         print(f"flat_delayed_clock_buffer: {len(matches)} buffers drive {net}, one expected")
