@@ -19,7 +19,7 @@ carry it:
 
 ::
 
-   make handoff HANDOFF_RUN=P6/T5 THREADS=2
+   make handoff HANDOFF_RUN=P9/T8 THREADS=2
 
 You can point ``BUILD`` at a finished build elsewhere. Only the folders
 ``handoff/`` and ``power/`` are written inside it. The whole hand-off takes
@@ -199,7 +199,7 @@ Power reports
 ``make power-reports`` writes the drop and current density reports of each
 level into its hand-off folder, and ``make handoff`` runs it. The figures are
 those of the sign-off runs, at 1.25 times the peak-workload power. The figures
-below come from the build of P6 and T5, whose hand-off is recorded as H1.
+below come from the release build (runs P9 and T8, commit a656013).
 
 The peak workload is the tracking window of the sign-off workload run
 (``test=workload``, functional mode, 2,248,002 to 3,036,099 ns), in which all
@@ -208,14 +208,14 @@ read at each epoch. Every correlator and integrator then toggles in every
 cycle, while the configuration before the window and the read-back after it
 draw less. Sign-off measures this power at the typical corner (1.20 V, 25 C),
 so the drop and current are those of the typical corner. The chip draws
-288.74 mW there, of which each partition takes 64.59 mW.
+293.90 mW there, of which each partition takes 65.95 mW.
 
 The drop analysis is static and resistive, so the drop is linear in the
 current. The drop at 1.25 times the power is therefore 1.25 times the drop
 that sign-off reports, and the reports scale it so. The partition is fed at
-the top's TopVia2 arrays over its TopMetal1 straps (584 points on ``VDD``,
-630 on ``VSS``), and the top at the core-side pins of its twelve core supply
-pads (16 and 20 points). Each report lists its feed points.
+the top's TopVia2 arrays over its TopMetal1 straps (585 points on ``VDD``,
+612 on ``VSS``), and the top at the core-side pins of its twelve core supply
+pads (16 and 19 points). Each report lists its feed points.
 
 .. list-table:: Static drop at 1.25 times the peak-workload power, of 1.20 V
    :header-rows: 1
@@ -229,38 +229,38 @@ pads (16 and 20 points). Each report lists its feed points.
      - Worst place (um)
    * - partition
      - VDD
-     - 1.51 mV
-     - 0.126%
+     - 1.32 mV
+     - 0.110%
      - 0.5%
-     - ``_28985_`` (694.5, 687.8)
+     - ``beam_data_q[13]$_DFF_PN0_`` (1299.8, 634.5)
    * - partition
      - VSS
-     - 2.10 mV
-     - 0.175%
+     - 1.26 mV
+     - 0.105%
      - 0.5%
-     - ``clkbuf_leaf_2_clk_core`` (642.0, 684.6)
+     - ``clkbuf_leaf_1_clk_core`` (958.8, 630.9)
    * - top
      - VDD
-     - 12.72 mV
-     - 1.060%
+     - 17.69 mV
+     - 1.475%
      - 1.5%
-     - ``boundary_diode_154`` (2095.9, 2536.4)
+     - ``clkbuf_leaf_3__1004_`` (2100.1, 2520.8)
    * - top
      - VSS
-     - 15.09 mV
-     - 1.257%
+     - 11.51 mV
+     - 0.959%
      - 1.5%
-     - ``clkbuf_leaf_3__1004_`` (2181.3, 2547.3)
+     - ``rebuffer2051`` (757.4, 2033.9)
    * - chip
      - VDD
-     - 14.23 mV
-     - 1.186%
+     - 19.01 mV
+     - 1.585%
      - 2.0%
      - the top's worst point with the partition's added
    * - chip
      - VSS
-     - 17.19 mV
-     - 1.432%
+     - 12.77 mV
+     - 1.064%
      - 2.0%
      - the same
 
@@ -281,11 +281,11 @@ table gives the worst item of each layer over both rails, as a share of that
      - Partition
      - Top
    * - Metal1
-     - 24.2% (VDD rail, 0.170 mA/um)
-     - 42.9% (VDD rail, 0.300 mA/um)
+     - 27.5% (VDD rail, 0.193 mA/um)
+     - 44.7% (VDD rail, 0.313 mA/um)
    * - Via1 to Via4
-     - 5.4%
-     - 8.6%
+     - 5.0%
+     - 5.9%
    * - Metal4
      - 0.1%
      -
@@ -293,17 +293,17 @@ table gives the worst item of each layer over both rails, as a share of that
      - 0.0%
      -
    * - TopVia1
-     - 3.9%
-     - 12.3%
+     - 3.6%
+     - 8.4%
    * - TopMetal1
-     - 0.6%
-     - 62.6% (VSS strap at the north edge, 6.58 mA/um)
+     - 0.5%
+     - 49.0% (VSS strap at the south edge, 5.15 mA/um)
    * - TopVia2
      -
-     - 41.9%
+     - 46.6%
    * - TopMetal2
      -
-     - 35.3%
+     - 36.8%
 
 The supply pins of standard cells and pads are the cells' own metal and are
 listed in the reports but not judged. The top's figures include the current

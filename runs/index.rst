@@ -109,6 +109,26 @@ corner with 0.05 ns. Area is standard-cell area without fill.
      - 0
      - 0
      - 821,357 / 277,340
+   * - P8, T7
+     - both
+     - 0ab298c
+     - make release from a clean clone, SIGNOFF PASS at both levels with the release bars, one fault step failed
+     - +0.674 / +1.010
+     - 0
+     - +0.053 / +0.132
+     - 0
+     - 0
+     - 821,357 / 277,340
+   * - P9, T8
+     - both
+     - a656013
+     - release 1.0: make release from a clean clone, SIGNOFF PASS at both levels with the release bars, every step passed
+     - +0.674 / +1.010
+     - 0
+     - +0.053 / +0.132
+     - 0
+     - 0
+     - 821,357 / 277,340
 
 The first mutant run of the top (M1) and the power, drop and current-density
 runs (W1) have their own records, as do the whole runs P4 and T3, and P5 and T4. The records are in
@@ -117,3 +137,4 @@ checks of the second plan review's cases on the layouts of P5 and T4, and
 P6 and T5 the first run of ``make signoff`` as one command.
 P7 and T6 record the move of the partition to 63% utilization, and H1 the
 first build of the hand-off views, on the layouts of P6 and T5.
+P8 to P9 and T7 to T8 record the release runs.

@@ -9,13 +9,13 @@ front end, the beamformer and the SPI slave.
 
 ![Tiller-TRK top after routing](doc/img/tiller_trk.png)
 
-Both levels are signed off: the sign-off command gives SIGNOFF PASS on the
-partition (run P5) and on the top (run T4), both built from commit e9cc23b
-in a build folder begun empty, and the project's own checks pass on the
-same layouts. `make signoff`, run as one command from a clean clone of
-commit acffec3 (runs P6 and T5), rebuilt both levels to the same bytes, gave
-SIGNOFF PASS at both and passed every own check and deliberate fault.
-`signoff/pending` is empty.
+This is release 1.0, commit a656013. `make release` (every step of
+`make signoff`, with the sign-off command's release bars) ran from a clean
+clone of that commit with an empty build folder (runs P9 and T8): SIGNOFF
+PASS at both levels under the release bars, with the die-area goals and the
+locked limits compared, and every own check and deliberate fault passed.
+The partition is laid out at 63.83% routed utilization in 1310.40 x 1349.46
+um, and the die is 3881.28 x 3572.10 um. `signoff/pending` is empty.
 
 ## RTL freeze
 
@@ -60,7 +60,8 @@ review finding or a failing test.
 | Mutants, all / control | 26 of 30 / 14 of 20 | top 28 / 18, partition 29 / 16 | P7, T6 |
 
 Figures come from the runs in `runs/`, whose records give the reports'
-lines behind them.
+lines behind them. The release runs P9 and T8 rebuilt P7 and T6 to the same
+bytes and repeat their figures.
 
 ## Layout
 
