@@ -181,6 +181,7 @@ partition-clean:
 -include flow/flat.mk
 -include flow/handoff.mk
 -include flow/bist.mk
+-include flow/eco.mk
 
 .PHONY: help versions
 help:
