@@ -20,7 +20,7 @@ set grid_step [$tech getManufacturingGrid]
 # lines over 5 um wide. TopVia2 cuts go in at the 2 um pitch of the pad
 # joints, 1 um in from each edge of a crossing.
 set strap_gap [expr {round(5.0 * $dbu)}]
-set strap_min_width [expr {round(4.0 * $dbu)}]
+set strap_min_overlap [expr {round(2.0 * $dbu)}]
 set stub_clearance [expr {round(2.0 * $dbu)}]
 set top_via [$tech findVia TopVia2EWNS]
 set via_pitch [expr {round(2.0 * $dbu)}]
@@ -129,22 +129,22 @@ proc margin_ring {net_name side} {
 }
 
 # Place a chip strap in a margin
-# The strap takes the widest free span of TopMetal2 that overlaps the
-# margin, between the other straps and the rings, and runs the length of
-# the net's other chip straps, so that it ends on the net's own east and
-# west ring.
+# The strap takes the widest span of TopMetal2 that lies 5 um clear of the
+# other net's straps and ring and overlaps the reach of the stubs by enough
+# for a row of TopVia2 cuts. It may take in a strap of its own net, and it
+# runs the length of the net's other chip straps, so that it ends on the
+# net's own east and west ring.
 proc add_chip_strap {net_name side low high} {
   set ring [margin_ring $net_name $side]
   set search_low [expr {$low - 40 * $::dbu}]
   set search_high [expr {$high + 40 * $::dbu}]
+  set other [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]
   set taken {}
-  foreach other {VDD VSS} {
-    foreach shape [supply_shapes $other] {
-      lassign $shape layer type x1 y1 x2 y2
-      if {$layer eq "TopMetal2" && $type in {STRIPE RING} && $x2 - $x1 > $y2 - $y1
-          && $y1 < $search_high && $y2 > $search_low && $x2 - $x1 > 1000 * $::dbu} {
-        lappend taken [list $y1 $y2]
-      }
+  foreach shape [supply_shapes $other] {
+    lassign $shape layer type x1 y1 x2 y2
+    if {$layer eq "TopMetal2" && $type in {STRIPE RING} && $x2 - $x1 > $y2 - $y1
+        && $y1 < $search_high && $y2 > $search_low && $x2 - $x1 > 1000 * $::dbu} {
+      lappend taken [list $y1 $y2]
     }
   }
   set taken [lsort -integer -index 0 $taken]
@@ -154,14 +154,14 @@ proc add_chip_strap {net_name side low high} {
     lassign $span y1 y2
     set free_low [expr {max($start, $search_low)}]
     set free_high [expr {$y1 - $::strap_gap}]
-    if {$free_high > $free_low && $free_low < $high && $free_high > $low} {
+    if {min($free_high, $high) - max($free_low, $low) >= $::strap_min_overlap} {
       if {$best eq {} || $free_high - $free_low > [lindex $best 1] - [lindex $best 0]} {
         set best [list $free_low $free_high]
       }
     }
     set start [expr {max($start, $y2 + $::strap_gap)}]
   }
-  if {$best eq {} || [lindex $best 1] - [lindex $best 0] < $::strap_min_width} {
+  if {$best eq {}} {
     error "eco: no room for a $net_name chip strap in the $side margin"
   }
   lassign $best y1 y2
@@ -206,7 +206,7 @@ proc margin_stubs {net_name low high} {
   foreach shape [supply_shapes $net_name] {
     lassign $shape layer type x1 y1 x2 y2
     if {$layer eq "TopMetal1" && $type eq "STRIPE" && $x2 - $x1 == 4 * $::dbu
-        && $y1 >= $low - 5 * $::dbu && $y1 < $high && $y2 - $y1 < 100 * $::dbu} {
+        && $y1 < $high && $y2 > $low && $y2 - $y1 < 100 * $::dbu} {
       lappend found [lrange $shape 2 5]
     }
   }
@@ -280,7 +280,23 @@ set added_stubs [dict create VDD 0 VSS 0]
 set added_cuts 0
 foreach {side low high} $margins {
   foreach net_name {VDD VSS} {
-    if {[chip_straps $net_name $low $high] ne {}} {
+    # Reach of the stubs
+    # The grid generator ends a stub a few um short of the partition edge,
+    # so a chip strap joins the stubs only inside the span that they reach.
+    set reach_low $low
+    set reach_high $high
+    set over [lmap stub [concat [margin_stubs VDD $low $high] [margin_stubs VSS $low $high]] {
+      expr {[over_partition [lindex $stub 0] [lindex $stub 2]] ? $stub : [continue]}
+    }]
+    if {$over eq {}} {
+      error "eco: the $side margin holds no stub over a partition"
+    }
+    if {$side eq "north"} {
+      set reach_low [tcl::mathfunc::min {*}[lmap stub $over {lindex $stub 1}]]
+    } else {
+      set reach_high [tcl::mathfunc::max {*}[lmap stub $over {lindex $stub 3}]]
+    }
+    if {[chip_straps $net_name $reach_low $reach_high] ne {}} {
       flow_note "$side margin: $net_name has a chip strap"
       continue
     }
@@ -289,7 +305,7 @@ foreach {side low high} $margins {
     if {$templates eq {}} {
       error "eco: the $side margin holds no $other stub to copy"
     }
-    lassign [add_chip_strap $net_name $side $low $high] swire strap
+    lassign [add_chip_strap $net_name $side $reach_low $reach_high] swire strap
     set ring [margin_ring $net_name $side]
 
     # Stub length
@@ -302,15 +318,15 @@ foreach {side low high} $margins {
       }
       return [list [lindex $ring 1] $template_high]
     }
-    set reach_low [expr {min([lindex $ring 1], $low)}]
-    set reach_high [expr {max([lindex $ring 3], $high)}]
+    set column_low [expr {min([lindex $ring 1], $low)}]
+    set column_high [expr {max([lindex $ring 3], $high)}]
 
     # Rails of the net under the stubs
     set rails {}
     foreach shape [supply_shapes $net_name] {
       lassign $shape layer type x1 y1 x2 y2
       set y [expr {($y1 + $y2) / 2}]
-      if {$layer eq "Metal1" && $type eq "FOLLOWPIN" && $y1 >= $reach_low && $y2 <= $reach_high} {
+      if {$layer eq "Metal1" && $type eq "FOLLOWPIN" && $y1 >= $column_low && $y2 <= $column_high} {
         lappend rails [list $x1 $x2 $y]
       }
     }
@@ -320,7 +336,7 @@ foreach {side low high} $margins {
     foreach any {VDD VSS} {
       foreach shape [supply_shapes $any] {
         lassign $shape layer type x1 y1 x2 y2
-        if {$layer eq "TopMetal1" && [overlaps $x1 $y1 $x2 $y2 [$core xMin] $reach_low [$core xMax] $reach_high]} {
+        if {$layer eq "TopMetal1" && [overlaps $x1 $y1 $x2 $y2 [$core xMin] $column_low [$core xMax] $column_high]} {
           lappend blocked [list $x1 $y1 $x2 $y2]
         }
       }
@@ -349,6 +365,10 @@ foreach {side low high} $margins {
           set nearest $template
           set nearest_distance $distance
         }
+      }
+      if {$nearest eq {}} {
+        incr skipped
+        continue
       }
       lassign [stub_span $side $ring $nearest] stub_low stub_high
 
@@ -439,69 +459,79 @@ foreach {side low high} $margins {
 }
 
 # Widen the arm straps
-# The chip straps over the northern and southern partitions draw much of
-# their current from the ring through the upright TopMetal1 straps of the
-# vertical arm, two of each net, and the top's worst drop lies along them.
-# Each is widened about its centre, inside the core, to leave 4 um to its
-# neighbours at the 20 um spacing of the two nets, which stays under the
-# 30 um that the slit rule allows. The via stacks under the straps stay as
-# they are, and the chip straps of the net get TopVia2 cuts across the new
-# width.
-set arm_width [expr {round(16.0 * $dbu)}]
+# The top's worst drop lies on VDD in the vertical arm between the northern
+# partitions, whose chip straps draw much of their current from the north
+# pads through the arm's two upright VDD straps. Beside the northern
+# partitions each of these is widened about its centre to 28 um, which
+# leaves 4 um to the VSS straps at the 20 um spacing of the two nets and
+# stays under the 30 um that the slit rule allows. VSS and the southern
+# half of the arm keep their 4 um straps, since a wider strap loads the
+# long wires that run beneath it, among them the reset tree to the
+# southern partitions. The via stacks under the straps stay as they are,
+# and the chip straps get TopVia2 cuts across the new width.
+set arm_width [expr {round(28.0 * $dbu)}]
 set arm_clearance [expr {round(4.0 * $dbu)}]
 set west_edge [tcl::mathfunc::min {*}[lmap box $partitions {lindex $box 0}]]
 set arm_low [tcl::mathfunc::max {*}[lmap box $partitions {expr {[lindex $box 0] == $west_edge ? [lindex $box 2] : $west_edge}}]]
 set arm_high [tcl::mathfunc::min {*}[lmap box $partitions {expr {[lindex $box 0] == $west_edge ? [$core xMax] : [lindex $box 0]}}]]
-flow_note [format "vertical arm %.2f to %.2f um" [expr {$arm_low / double($dbu)}] [expr {$arm_high / double($dbu)}]]
+set arm_bottom [tcl::mathfunc::max {*}[lmap box $partitions {lindex $box 1}]]
+flow_note [format "vertical arm %.2f to %.2f um, widened above %.2f um" [expr {$arm_low / double($dbu)}] \
+  [expr {$arm_high / double($dbu)}] [expr {$arm_bottom / double($dbu)}]]
 
-set arm_straps {}
-foreach net_name {VDD VSS} {
-  foreach shape [supply_shapes $net_name] {
-    lassign $shape layer type x1 y1 x2 y2
-    if {$layer eq "TopMetal1" && $type eq "STRIPE" && $x2 - $x1 == 4 * $dbu && $x1 > $arm_low && $x2 < $arm_high
-        && $y1 < [$core yMin] && $y2 > [$core yMax]} {
-      lappend arm_straps [list $net_name $x1 $x2]
-    }
+set widened 0
+foreach shape [supply_shapes VDD] {
+  lassign $shape layer type x1 y1 x2 y2
+  if {$layer ne "TopMetal1" || $type ne "STRIPE" || $x2 - $x1 != 4 * $dbu || $x1 < $arm_low || $x2 > $arm_high
+      || $y1 > [$core yMin] || $y2 < [$core yMax]} {
+    continue
   }
-}
-set widened [dict create VDD 0 VSS 0]
-foreach strap $arm_straps {
-  lassign $strap net_name x1 x2
   set middle [expr {($x1 + $x2) / 2}]
   set wide_x1 [expr {$middle - $arm_width / 2}]
   set wide_x2 [expr {$middle + $arm_width / 2}]
   if {$wide_x1 - $arm_clearance < $arm_low || $wide_x2 + $arm_clearance > $arm_high} {
-    error "eco: the $net_name arm strap at x [expr {$x1 / double($dbu)}] um cannot widen inside the arm"
+    error "eco: the VDD arm strap at x [expr {$x1 / double($dbu)}] um cannot widen inside the arm"
   }
-  foreach other $arm_straps {
-    lassign $other other_net other_x1 other_x2
-    if {$other_x1 == $x1} {
-      continue
-    }
-    set other_middle [expr {($other_x1 + $other_x2) / 2}]
-    if {abs($other_middle - $middle) < $arm_width + $arm_clearance} {
-      error "eco: the arm straps at x [expr {$x1 / double($dbu)}] and [expr {$other_x1 / double($dbu)}] um are too close to widen"
+  foreach other [supply_shapes VSS] {
+    lassign $other other_layer - u1 v1 u2 v2
+    if {$other_layer eq "TopMetal1" && [overlaps [expr {$wide_x1 - $arm_clearance}] $arm_bottom \
+          [expr {$wide_x2 + $arm_clearance}] [$core yMax] $u1 $v1 $u2 $v2]} {
+      error "eco: VSS TopMetal1 lies within 4 um of the widened VDD strap at x [expr {$x1 / double($dbu)}] um"
     }
   }
-  set swire [odb::dbSWire_create [$chip findNet $net_name] ROUTED]
-  odb::dbSBox_create $swire [$tech findLayer TopMetal1] $wide_x1 [$core yMin] $wide_x2 [$core yMax] STRIPE
+  set net_name VDD
+  set swire [odb::dbSWire_create [$chip findNet VDD] ROUTED]
+  odb::dbSBox_create $swire [$tech findLayer TopMetal1] $wide_x1 $arm_bottom $wide_x2 [$core yMax] STRIPE
 
   # Cuts on both new flanks, 1 um clear of the strap's own cuts
-  set flanks [list [list $wide_x1 [expr {$x1 - $dbu}]] [list [expr {$x2 + $dbu}] $wide_x2]]
+  # Chip straps of the net that overlap, such as a margin strap drawn over
+  # an older one, are taken as one span, so that no two arrays meet.
+  set spans {}
   foreach shape [supply_shapes $net_name] {
     lassign $shape layer type tx1 ty1 tx2 ty2
-    if {$layer ne "TopMetal2" || $type ne "STRIPE" || $tx1 > $wide_x1 || $tx2 < $wide_x2
-        || $ty1 < [$core yMin] || $ty2 > [$core yMax]} {
-      continue
-    }
-    foreach flank $flanks {
-      incr added_cuts [place_via_array $swire [lindex $flank 0] $ty1 [lindex $flank 1] $ty2]
+    if {$layer eq "TopMetal2" && $type eq "STRIPE" && $tx1 <= $wide_x1 && $tx2 >= $wide_x2
+        && $ty1 >= $arm_bottom && $ty2 <= [$core yMax]} {
+      lappend spans [list $ty1 $ty2]
     }
   }
-  dict incr widened $net_name
+  set merged {}
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span low high
+    if {$merged ne {} && $low <= [lindex $merged end 1]} {
+      lset merged end 1 [expr {max([lindex $merged end 1], $high)}]
+    } else {
+      lappend merged $span
+    }
+  }
+  set flanks [list [list $wide_x1 [expr {$x1 - $dbu}]] [list [expr {$x2 + $dbu}] $wide_x2]]
+  foreach span $merged {
+    foreach flank $flanks {
+      incr added_cuts [place_via_array $swire [lindex $flank 0] [lindex $span 0] [lindex $flank 1] [lindex $span 1]]
+    }
+  }
+  incr widened
 }
 unset -nocomplain shape_cache
-flow_note "arm straps widened to [expr {$arm_width / double($dbu)}] um: [dict get $widened VDD] VDD, [dict get $widened VSS] VSS"
+flow_note "$widened VDD arm straps widened to [expr {$arm_width / double($dbu)}] um"
 flow_note "$added_cuts TopVia2 cuts added in all"
 
 # Find the signal wires that the new shapes meet
