@@ -182,6 +182,7 @@ partition-clean:
 -include flow/handoff.mk
 -include flow/bist.mk
 -include flow/eco.mk
+-include flow/eco_checks.mk
 
 .PHONY: help versions
 help:

@@ -20,6 +20,25 @@ FILLED_LAYERS = {
     "TopMetal2": 134,
 }
 FILL_DATATYPE = 22
+# Drawn conductors by GDS layer and datatype (pins included), for --drawn
+DRAWN_LAYERS = {
+    "Activ": [(1, 0)],
+    "GatPoly": [(5, 0)],
+    "Cont": [(6, 0)],
+    "Metal1": [(8, 0), (8, 2)],
+    "Via1": [(19, 0)],
+    "Metal2": [(10, 0), (10, 2)],
+    "Via2": [(29, 0)],
+    "Metal3": [(30, 0), (30, 2)],
+    "Via3": [(49, 0)],
+    "Metal4": [(50, 0), (50, 2)],
+    "Via4": [(66, 0)],
+    "Metal5": [(67, 0), (67, 2)],
+    "TopVia1": [(125, 0)],
+    "TopMetal1": [(126, 0), (126, 2)],
+    "TopVia2": [(133, 0)],
+    "TopMetal2": [(134, 0), (134, 2)],
+}
 ROUTING_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
 
@@ -71,10 +90,24 @@ def check(args):
     if filled_layers == 0:
         print("check_fill: the layout holds no fill at all")
         return 1
-    if total:
-        print(f"check_fill: {total} fill shapes in the keep-out")
+
+    # Count drawn shapes, the grid's among them, that reach into the keep-out
+    drawn = 0
+    if args.drawn:
+        print(f"check_fill: checking drawn shapes in {box}")
+        for name, numbers in DRAWN_LAYERS.items():
+            region = db.Region()
+            for number, datatype in numbers:
+                index = layout.find_layer(number, datatype)
+                if index is not None:
+                    region += db.Region(top.begin_shapes_rec_touching(index, box))
+            count = (region & db.Region(box)).count()
+            drawn += count
+            print(f"  {'FAIL' if count else 'ok':4s}  {name:10s} {count} drawn shapes in the keep-out")
+    if total or drawn:
+        print(f"check_fill: {total} fill shapes" + (f" and {drawn} drawn shapes" if args.drawn else "") + " in the keep-out")
         return 1
-    print("check_fill: no fill in the keep-out")
+    print("check_fill: no fill in the keep-out" + (" and nothing drawn there" if args.drawn else ""))
     return 0
 
 
@@ -82,6 +115,7 @@ def main():
     parser = argparse.ArgumentParser(description="fail when fill lies in the chip's keep-out")
     parser.add_argument("--gds", required=True)
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF with the keep-out's blockages")
+    parser.add_argument("--drawn", action="store_true", help="also fail on drawn conductors in the keep-out, grid included")
     args = parser.parse_args()
     return check(args)
 

@@ -237,6 +237,8 @@ def main():
     parser.add_argument("--partition-config", required=True, help="the partition's sign-off configuration")
     parser.add_argument("--partitions", nargs="+", required=True, help="instances whose feed pattern the partition takes")
     parser.add_argument("--check", action="store_true", help="compare with the committed blocks and change nothing")
+    parser.add_argument("--keep-partition", action="store_true",
+                        help="compare the partition's block and never write it, as for a top changed after the partition")
     args = parser.parse_args([arg for arg in sys.argv[1:] if arg != "--"])
 
     # Read the top layout
@@ -293,7 +295,7 @@ def main():
         if not check(old_points is not None, f"{path}: the generated block reads as TOML"):
             continue
         changed = [compare(f"{path} {net}", old_points[net], points[net]) for net in NETS]
-        if args.check:
+        if args.check or (args.keep_partition and path == Path(args.partition_config)):
             check(not any(changed), f"{path}: committed feed points match the layout")
             check(any(changed) or old_block == new_block, f"{path}: block text is as the script writes it")
         elif not found_all:
