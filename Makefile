@@ -181,6 +181,7 @@ partition-clean:
 -include flow/flat.mk
 -include flow/handoff.mk
 -include flow/bist.mk
+-include flow/fill_rc.mk
 -include flow/eco.mk
 -include flow/eco_checks.mk
 

@@ -1,0 +1,46 @@
+# Metal fill in the parasitics, included by the Makefile
+
+FILL_RC_BUILD ?= $(BUILD)/fill_rc
+# The top is the ECO's, which release 1.1 hands off
+FILL_RC_TOP ?= $(BUILD)/$(TOP)_eco
+FILL_RC_PART_GDS ?= $(PART_BUILD)/final.gds
+FILL_RC_PART_METALS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+FILL_RC_TOP_METALS := $(FILL_RC_PART_METALS) TopMetal2
+FILL_RC_PART_MODES := func=constraints/$(PART)_func.sdc shift=constraints/$(PART)_shift.sdc
+
+# Chip fill deeper than this inside a partition, in um, is left out of the
+# top's extraction, which it would only slow down. The partition's
+# obstructions keep the top's wires outside its outline, and at 100 um the
+# top's capacitance with fill came out the same to 0.1 fF.
+FILL_RC_REACH := 20
+
+# The extraction without fill must give the finish stage's worst slack
+# within this many ns, since the partition's report rounds to 10 ps.
+FILL_RC_TOLERANCE := 0.01
+
+# The flat check with its settings, less the netlists, parasitics and folder
+# It goes to the script as one argument in single quotes, so the patterns
+# need no quotes of their own.
+FILL_RC_FLAT := scripts/flat_timing/flat_timing.py --run "$(PNR_RUN)" --script scripts/flat_timing/flat_timing.tcl \
+  $(addprefix --instance ,$(FLAT_INSTANCES)) $(addprefix --mode ,$(FLAT_MODES)) \
+  $(addprefix --liberty ,$(FLAT_LIBERTY)) $(addprefix --skew-port ,$(FLAT_SKEW_PORTS)) --skew-limit $(FLAT_SKEW_LIMIT)
+
+# $(call fill_rc_run,PARTITION_GDS,WORK)
+# The layouts are not prerequisites, so that this check never rebuilds
+# them. The check fails on a missing file instead.
+fill_rc_run = $(PYTHON_EXE) scripts/fill_rc/fill_rc.py --run "$(PNR_RUN)" --script scripts/fill_rc/fill_rc.tcl \
+  --work $(2) --threads $(THREADS) --partition $(PART) --top $(TOP) \
+  --partition-build $(PART_BUILD) --partition-gds $(1) $(addprefix --partition-metal ,$(FILL_RC_PART_METALS)) \
+  $(addprefix --partition-mode ,$(FILL_RC_PART_MODES)) \
+  --top-build $(FILL_RC_TOP) --top-gds $(FILL_RC_TOP)/final.gds $(addprefix --top-metal ,$(FILL_RC_TOP_METALS)) \
+  --abstract $(PART_ABSTRACT) --reach $(FILL_RC_REACH) --tolerance $(FILL_RC_TOLERANCE) --flat '$(FILL_RC_FLAT)'
+
+fill-parasitics:
+	@mkdir -p $(FILL_RC_BUILD)
+	$(call fill_rc_run,$(FILL_RC_PART_GDS),$(FILL_RC_BUILD)) 2>&1 | tee $(FILL_RC_BUILD)/check.log
+
+# Read the partition's stream from before its fill
+fill-parasitics-fault:
+	$(call expect_failure,fill-parasitics-fault,$(call fill_rc_run,$(PART_BUILD)/merged.gds,$(FILL_RC_BUILD)/fault),$(FILL_RC_BUILD)/fault/check.log,FAIL $(PART) Metal1: 0 fill shapes of the partition)
+
+.PHONY: fill-parasitics fill-parasitics-fault
