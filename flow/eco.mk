@@ -44,6 +44,11 @@ eco-signoff: top-eco
 	@mkdir -p $(BUILD)/logs
 	$(call signoff_whole,$(ECO))
 
-.PHONY: top-eco eco-signoff
+# Sign-off checks of the ECO's layout as continuous integration runs them,
+# with the frozen check
+eco-signoff-flow: top-eco
+	signoff run -j $(THREADS) signoff/$(ECO).toml --only $(FLOW_CHECKS),frozen --out $(BUILD)/signoff-eco-flow
+
+.PHONY: top-eco eco-signoff eco-signoff-flow
 
 endif
