@@ -491,16 +491,35 @@ foreach shape [supply_shapes VDD] {
   if {$wide_x1 - $arm_clearance < $arm_low || $wide_x2 + $arm_clearance > $arm_high} {
     error "eco: the VDD arm strap at x [expr {$x1 / double($dbu)}] um cannot widen inside the arm"
   }
-  foreach other [supply_shapes VSS] {
-    lassign $other other_layer - u1 v1 u2 v2
-    if {$other_layer eq "TopMetal1" && [overlaps [expr {$wide_x1 - $arm_clearance}] $arm_bottom \
-          [expr {$wide_x2 + $arm_clearance}] [$core yMax] $u1 $v1 $u2 $v2]} {
+  # Carry the width on through the ring
+  # The current of the arm enters it where it crosses the north VDD ring,
+  # so the wide strap reaches the ring's far edge where no VSS pad joint
+  # lies within 4 um, and stops at the core's edge otherwise.
+  set ring_top [lindex [margin_ring VDD north] 3]
+  set wide_top [$core yMax]
+  foreach top [list $ring_top [$core yMax]] {
+    set clear 1
+    foreach other [supply_shapes VSS] {
+      lassign $other other_layer - u1 v1 u2 v2
+      if {$other_layer eq "TopMetal1" && [overlaps [expr {$wide_x1 - $arm_clearance}] $arm_bottom \
+            [expr {$wide_x2 + $arm_clearance}] $top $u1 $v1 $u2 $v2]} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      set wide_top $top
+      break
+    }
+    if {$top == [$core yMax]} {
       error "eco: VSS TopMetal1 lies within 4 um of the widened VDD strap at x [expr {$x1 / double($dbu)}] um"
     }
   }
   set net_name VDD
   set swire [odb::dbSWire_create [$chip findNet VDD] ROUTED]
-  odb::dbSBox_create $swire [$tech findLayer TopMetal1] $wide_x1 $arm_bottom $wide_x2 [$core yMax] STRIPE
+  odb::dbSBox_create $swire [$tech findLayer TopMetal1] $wide_x1 $arm_bottom $wide_x2 $wide_top STRIPE
+  flow_note [format "VDD arm strap at x %.2f um widened to %.2f um up to y %.2f um" [expr {$x1 / double($dbu)}] \
+    [expr {$arm_width / double($dbu)}] [expr {$wide_top / double($dbu)}]]
 
   # Cuts on both new flanks, 1 um clear of the strap's own cuts
   # Chip straps of the net that overlap, such as a margin strap drawn over
@@ -508,8 +527,8 @@ foreach shape [supply_shapes VDD] {
   set spans {}
   foreach shape [supply_shapes $net_name] {
     lassign $shape layer type tx1 ty1 tx2 ty2
-    if {$layer eq "TopMetal2" && $type eq "STRIPE" && $tx1 <= $wide_x1 && $tx2 >= $wide_x2
-        && $ty1 >= $arm_bottom && $ty2 <= [$core yMax]} {
+    if {$layer eq "TopMetal2" && $type in {STRIPE RING} && $tx1 <= $wide_x1 && $tx2 >= $wide_x2
+        && $ty1 >= $arm_bottom && $ty2 <= $wide_top} {
       lappend spans [list $ty1 $ty2]
     }
   }
