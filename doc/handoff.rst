@@ -13,7 +13,15 @@ Building the folders
 Run ``make signoff`` first, then ``make handoff``. The hand-off reads the
 routed and filled databases, the partition's abstract and the sign-off runs
 under ``build/signoff/``, and it never starts a layout stage or a sign-off run.
-It stops at once if one of those files is missing. Give the name of the run
+It stops at once if one of those files is missing.
+
+The chip's views are built from the ECO top in ``build/tiller_trk_eco`` and
+its own sign-off run in ``build/signoff/tiller_trk_eco``, judged by
+``signoff/tiller_trk_eco.toml``. Their files keep the name ``tiller_trk``.
+The partition's views are those that the ECO's sign-off run read. To hand off
+another top, set ``HANDOFF_TOP_BUILD``, ``HANDOFF_TOP_RUN_DIR`` and
+``HANDOFF_TOP_CONFIG`` to its folder, its sign-off run and its
+configuration. The power reports follow the same variables. Give the name of the run
 that built the layouts, as the run table names it, so that the manifests
 carry it:
 
@@ -55,7 +63,8 @@ stand for the corners of sign-off.
      - the final netlist, proved equal to the RTL
      - the same
    * - ``.pg.v``
-     - the final netlist with supply ports, for LVS at the next level
+     - the final netlist with supply ports, for LVS at the next level, proved
+       equal to the database that the LVS of sign-off compared
      - the same
    * - ``_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - the parasitics of sign-off's extraction
@@ -102,6 +111,51 @@ they match the DEF one to one. The netlist with supply ports joins each cell's
 level's supply nets. The chip's port nets run from pad to bond pad by
 abutment, so the chip's SPEF has no wire for them.
 
+Netlists with supply ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The LVS check of sign-off extracts the GDS and holds every pin of every
+instance, and every port, to the net that the database of its run gives it.
+That database is the DEF that the run read. ``make handoff`` writes the
+``.pg.v`` from the level's final database and then compares it with the
+database that the LVS of the level's sign-off run compared, as the run
+dumped it. Every instance must be there with the same master, every pin of
+its master on the same net, supply pins included, and every port on the
+same net. A net of the netlist takes the database net of the same name, or
+else that of its first pin, and no database net may be split among several
+nets of the netlist. The run's verdict must be SIGNOFF PASS, its LVS check
+must have passed, and its dump must hold the instances and ports that the
+check reports as compared. Any difference fails the hand-off.
+
+.. list-table:: Netlists with supply ports against the LVS of runs P9 and T8
+   :header-rows: 1
+   :widths: 20 16 24 14 12 14
+
+   * - Level
+     - Instances
+     - Pin connections
+     - Supply pins
+     - Nets
+     - Ports
+   * - ``trk_partition``
+     - 107,844
+     - 370,714
+     - 215,694
+     - 42,851
+     - 122
+   * - ``tiller_trk``
+     - 111,881
+     - 280,843
+     - 224,218
+     - 15,913
+     - 39
+
+Every net kept its name in both netlists, so no name had to be mapped. The
+partition instances of the chip's netlist are compared at their pins, as LVS
+treats them. ``make handoff-netlist-fault`` moves the first ``VDD`` pin of a
+cell in a copy of the chip's ``.pg.v`` to ``VSS`` and shows the comparison
+failing on it.
+
 Constraints
 ~~~~~~~~~~~
 
@@ -121,10 +175,25 @@ Chip timing views
 ~~~~~~~~~~~~~~~~~
 
 The chip's Liberty describes Tiller-TRK as one cell in functional mode, for a
-board designer. Each corner is written in a session of its own, with the
-chip's SPEF of that corner and the partition's timing view of that corner,
-because a session with several corners would give every view the slow delays.
-The pads are timed from the kit's I/O library, as sign-off times them.
+board designer. It is written from the flat chip, that is the top's final
+netlist with the partition's final netlist under each of the four instances
+and sign-off's extraction of both levels at the corner of the view. The
+partition's own timing views are not read for it, because they hold the
+layout flow's extraction, which left the ``clk_core`` insertion delays up to
+57.5 ps short of flat timing at the slow corner. Each corner is written in a
+session of its own, with the standard cell, I/O and SRAM views of that corner
+alone, because a session with several corners would give every view the slow
+delays. The pads are timed from the kit's I/O library, as sign-off times
+them, with the chip's functional constraints. The supply ports are taken
+from the top's final database, because the netlists have none.
+
+On the layouts of runs P9 and T8 a session links 543,253 cell instances,
+107,844 in each partition, and takes 14 to 16 s and 1.0 GB of memory. With
+the partitions inside the model, the minimum period of ``clk_core`` includes
+their register-to-register paths. It is 5.901 ns at the slow corner,
+3.777 ns at the typical corner and 2.549 ns at the fast corner. A model that
+reads the partition's timing views instead sees the top's paths alone and
+gives 5.568, 3.384 and 2.226 ns.
 
 .. list-table::
    :header-rows: 1
@@ -150,14 +219,256 @@ The pads are timed from the kit's I/O library, as sign-off times them.
      - setup on the rising edge
    * - ``clk_core``, ``sample_clk``, ``spi_sclk``
      -
-     - minimum period and pulse width
+     - minimum period, pulse width, earliest and latest insertion delay
 
 The constraints bound ``irq`` and ``epoch`` at 10 ns from their registers
 with an exception that the model cannot hold, so their arcs give the plain
 delay from the clock pin to the pad. ``scan_en`` and ``test_mode`` have no
-arcs, because functional mode holds them. The model states every supply at
-the core voltage of its corner, although the pads' ``IOVDD`` is that of the
-I/O library (3.0, 3.3 and 3.6 V).
+arcs, because functional mode holds them.
+
+The timing model writer states every supply at the core voltage of its
+corner. ``make handoff`` therefore sets ``IOVDD`` and ``IOVSS`` to the
+voltages of the kit's I/O library of the same corner, and relates every signal
+pin to them, because each port is the bond pad of an I/O cell. It stops if
+the written model lacks one of the four supplies or is of another corner.
+
+.. list-table:: Supplies of the chip's Liberty
+   :header-rows: 1
+   :widths: 16 44 13 13 14
+
+   * - View
+     - I/O library
+     - ``VDD``
+     - ``IOVDD``
+     - ``VSS``, ``IOVSS``
+   * - ``_slow.lib``
+     - ``sg13g2_io_slow_1p08V_3p0V_125C``
+     - 1.08 V
+     - 3.0 V
+     - 0 V
+   * - ``_typ.lib``
+     - ``sg13g2_io_typ_1p2V_3p3V_25C``
+     - 1.20 V
+     - 3.3 V
+     - 0 V
+   * - ``_fast.lib``
+     - ``sg13g2_io_fast_1p32V_3p6V_m40C``
+     - 1.32 V
+     - 3.6 V
+     - 0 V
+
+Pad arcs against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-pad-arcs`` compares every arc of the chip's Liberty with the
+same quantity timed on the flat chip, that is the top's netlist with the
+partition's netlist under each instance and the sign-off extraction of both
+levels at the same corner, in functional mode with the chip constraints. It
+reads the flat chip as the model writer does, so it checks what the writer
+makes of each path and how the tables read at the constraints' point, at
+every corner of the hand-off. A setup or hold arc is the data delay from the
+port less the clock delay from the clock pad, plus the register's own check,
+worst over every register that the port reaches. A clock-to-out arc runs from the clock pad to the output
+port, and an insertion delay from the clock pad to the latest or earliest
+register clock pin. Each arc is read at the slews that the constraints'
+driving cell gives the ports (0.06 to 0.21 ns) and at their 10 pF load.
+The minimum period and pulse width hold no pad arc and are not compared.
+
+The checks of the model include the 5% derates of the chip constraints. Its
+delays do not, because your timer applies its own derates to the delays of
+the chip cell, so set your late and early cell derates before you use them.
+
+The tables are read by linear interpolation between their index points. At
+the constraints' slews and load, the change of slope in the tables allows an
+error of up to 46 ps at the slow corner (the clock-to-out tables, whose 10 pF
+falls between index points at 6 and 14 pF), 32 ps at the typical corner and
+24 ps at the fast corner, so the check allows 50 ps.
+
+Every arc agrees well within the tolerance at each corner. The figures are
+those of the release 1.0 layouts and sign-off extractions, because the
+comparison has not yet been run on the ECO top.
+
+.. list-table:: Chip Liberty against flat timing, layouts and sign-off extractions of runs P9 and T8
+   :header-rows: 1
+   :widths: 10 10 18 18 44
+
+   * - Corner
+     - Arcs
+     - Checks and clock-to-out
+     - Insertion delays
+     - Largest difference
+   * - slow
+     - 129
+     - 12.2 ps
+     - 12.6 ps
+     - latest ``sample_clk`` fall, 1.711 ns in the model, 1.698 ns flat
+   * - typical
+     - 129
+     - 7.8 ps
+     - 4.6 ps
+     - late ``clk_core`` rise to ``irq`` fall, 4.130 ns in the model,
+       4.122 ns flat
+   * - fast
+     - 129
+     - 5.2 ps
+     - 3.0 ps
+     - late ``clk_core`` rise to ``irq`` fall, 2.746 ns in the model,
+       2.741 ns flat
+
+The ``clk_core`` insertion delays agree within 12.5 ps at the slow corner,
+4.6 ps at the typical corner and 3.0 ps at the fast corner, so they need no
+allowance when you balance them against other clocks.
+
+``make handoff-pad-arcs-fault`` scales the late clock-to-out tables of
+``spi_miso`` by 1.1 in a copy of the slow view, and the check reports the arc
+0.624 ns apart.
+
+Metal fill in the parasitics
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SPEF files hold the routed wires alone. Metal fill is added to each
+level's GDS after routing, so neither the layout flow's extraction nor that
+of sign-off sees it. ``make fill-parasitics`` measures what the fill costs.
+It reads the fill shapes of each level's final GDS, adds them to the level's
+final database as wires of one extra net tied to ground, and extracts the
+level again with the layout flow's rules. Each level is then timed in both
+modes at the slow and fast corners, with the constraints and timing views of
+its finish stage, and the chip is timed flat with the filled parasitics of
+both levels, as ``make flat-timing`` times it. Functional mode holds
+``scan_en`` low, as the constraints and sign-off hold it. The same sessions
+without the fill give the reference, which must match each level's finish
+report within 10 ps.
+
+A grounded fill shape turns every coupling to it into capacitance to ground.
+Real fill floats and adds less, so the figures below are an upper bound on
+the cost of fill.
+
+The partition is extracted with its own fill and with the chip's fill over
+all four of its instances at once. The chip's fill tops up the partition's
+in its gaps, mostly on Metal4 over the SRAMs, and differs from one instance
+to the next. The top is extracted with the whole chip's fill, less what lies
+more than 20 um inside a partition. The partition's obstructions keep the
+top's wires outside its outline, so fill further inside cannot couple to
+them. Fill raises the summed net capacitance by 20.9% in the partition
+(321.2 to 388.3 pF) and by 6.7% in the top (299.3 to 319.3 pF).
+
+.. list-table:: Worst slack without fill and its change with fill, layouts of runs P9 and T8
+   :header-rows: 1
+   :widths: 16 10 10 16 16 16 16
+
+   * - Level
+     - Mode
+     - Corner
+     - Setup
+     - Change
+     - Hold
+     - Change
+   * - partition
+     - func
+     - slow
+     - 0.688 ns
+     - -0.117 ns
+     - 0.204 ns
+     - -0.003 ns
+   * - partition
+     - func
+     - fast
+     - 2.492 ns
+     - -0.049 ns
+     - 0.053 ns
+     - 0.000 ns
+   * - partition
+     - shift
+     - slow
+     - 19.154 ns
+     - -0.249 ns
+     - 0.204 ns
+     - -0.003 ns
+   * - partition
+     - shift
+     - fast
+     - 21.874 ns
+     - -0.090 ns
+     - 0.053 ns
+     - 0.000 ns
+   * - top
+     - func
+     - slow
+     - 1.299 ns
+     - -0.039 ns
+     - 0.399 ns
+     - +0.003 ns
+   * - top
+     - func
+     - fast
+     - 2.779 ns
+     - -0.017 ns
+     - 0.136 ns
+     - +0.002 ns
+   * - top
+     - shift
+     - slow
+     - 3.432 ns
+     - -0.195 ns
+     - 0.399 ns
+     - +0.003 ns
+   * - top
+     - shift
+     - fast
+     - 7.288 ns
+     - -0.079 ns
+     - 0.136 ns
+     - +0.002 ns
+   * - flat chip
+     - func
+     - slow
+     - 0.688 ns
+     - -0.110 ns
+     - 0.332 ns
+     - +0.009 ns
+   * - flat chip
+     - func
+     - fast
+     - 2.779 ns
+     - -0.017 ns
+     - 0.097 ns
+     - +0.009 ns
+   * - flat chip
+     - shift
+     - slow
+     - 2.657 ns
+     - -0.216 ns
+     - 0.332 ns
+     - +0.009 ns
+   * - flat chip
+     - shift
+     - fast
+     - 6.911 ns
+     - -0.067 ns
+     - 0.097 ns
+     - +0.009 ns
+
+In functional mode fill costs at most 117 ps of setup slack, in the partition
+at the slow corner. With fill the partition's worst path runs from a control
+register of channel 1 into its SRAM. Shift mode loses up to 249 ps, against
+more than 2.4 ns of slack. Hold changes by 3 ps at most at each level, and
+the flat chip gains 9 ps. Sign-off extracts with the kit's rules and 1.12
+times the capacitance at the slow corner, so it would see a change larger by
+about that factor, 131 ps. Allow 0.15 ns of setup at the slow corner for
+fill. The functional setup slack that sign-off gives at the slow corner,
+0.674 ns in the partition (P9) and 1.010 ns at the top (T8), covers that
+margin, and hold needs none.
+
+``make fill-parasitics`` takes about two minutes on four threads, most of it
+in reading the chip's fill, and writes its table into
+``build/fill_rc/fill_rc.tsv``. It fails when a metal of a level holds no
+fill, when the reference departs from the finish report, when the fill adds
+no capacitance, or when a worst slack with fill is negative. It also fails
+when a fill shape touches a wire of the database, as it does on a GDS that
+was streamed before the database last changed.
+``make fill-parasitics-fault`` gives it the partition's stream from before
+its fill, and the check fails on it. Set ``FILL_RC_TOP`` to the folder of
+another top, such as the ECO top, to measure that one.
 
 Abstracts
 ~~~~~~~~~
@@ -188,8 +499,13 @@ file with ``sha256sum`` against its entry.
 ``signed_off`` compares files with the inputs that sign-off recorded. The
 ``.def`` and ``.gds`` of each level must equal those that the level's own
 sign-off run judged. The partition's ``.lef``, its three Liberty views and
-its ``.gds`` must equal those that the top's sign-off run read, as the top's
-sign-off configuration names them. ``make handoff`` fails on any difference,
+its ``.gds`` must equal those that the ECO top's sign-off run read, as its
+configuration names them.
+
+``supply_netlist`` names the sign-off run whose LVS the ``.pg.v`` stands on,
+with its folder, verdict, LVS result and the counts of the comparison above.
+The ``.pg.v`` must be the file that was compared, and the run must be the
+level's own sign-off run of the manifest. ``make handoff`` fails on any difference,
 and ``make handoff-manifest-fault`` shows it failing on a partition folder
 whose LEF has lost its obstructions.
 

@@ -71,6 +71,7 @@ def main():
     parser.add_argument("--config", required=True, help="the level's sign-off configuration")
     parser.add_argument("--reader-report", help="report.json of the sign-off run of the level that places this one")
     parser.add_argument("--reader-config", help="sign-off configuration of that level")
+    parser.add_argument("--netlist-proof", help="record of check_pg_netlist.py for the level's netlist with supply ports")
     args = parser.parse_args()
 
     folder = Path(args.folder)
@@ -125,6 +126,25 @@ def main():
                 key = macro.get("lib", {}).get(role)
                 compare(folder, f"{level}_{corner}.lib", reader_inputs, key, reader_name, hashes, found)
 
+    # Tie the netlist with supply ports to the LVS that it was proved against
+    supply_netlist = None
+    if args.netlist_proof:
+        name = f"{level}.pg.v"
+        proof_path = Path(args.netlist_proof)
+        proof = json.loads(proof_path.read_text()) if proof_path.is_file() else {}
+        run = proof.get("lvs_run", {})
+        print(f"{name}: proof {proof_path}, LVS of the run in {run.get('folder')}")
+        check(proof_path.is_file(), f"{name} has the record of its proof")
+        check(proof.get("equal") is True, f"{name} was proved equal to the database that the run's LVS compared")
+        check(proof.get("sha256") is not None and proof.get("sha256") == hashes.get(name),
+              f"{name} is the netlist of that proof ({str(hashes.get(name))[:12]} against {str(proof.get('sha256'))[:12]})")
+        check(run.get("verdict") == "PASS" and run.get("lvs") == "pass",
+              f"the run of the proof has the verdict {run.get('verdict')} and its lvs check {run.get('lvs')}")
+        check(run.get("report_sha256") == sha256(args.report), f"the proof read the report {args.report}")
+        supply_netlist = {"file": name, "sha256": hashes.get(name), "proof": args.netlist_proof,
+                          "lvs_run": {key: run.get(key) for key in ("folder", "name", "verdict", "release", "lvs", "lvs_compared")},
+                          "compared": proof.get("compared"), "equal": proof.get("equal")}
+
     # Write the manifest, comparisons included, whatever they gave
     manifest = {
         "level": level,
@@ -137,6 +157,8 @@ def main():
         "files": files,
         "signed_off": found,
     }
+    if supply_netlist:
+        manifest["supply_netlist"] = supply_netlist
     manifest_path.write_text(json.dumps(manifest, indent=2) + "\n")
     print(f"manifest: {len(files)} files into {manifest_path}")
 
