@@ -192,6 +192,10 @@ help:
 	@echo "  partition-abstract, partition-images, partition-early,"
 	@echo "  partition-check-floorplan, partition-equiv, partition-signoff-timing,"
 	@echo "  or partition-final for the routed layout, stream, views and pictures"
+	@echo "Chip top: make top, top-early, top-check-floorplan, top-equiv, top-signoff"
+	@echo "Grid ECO of the top: make top-eco, eco-signoff, eco-signoff-flow, eco-checks, eco-checks-faults"
+	@echo "Hand-off: make handoff, power-reports, handoff-pad-arcs, fill-parasitics"
+	@echo "Whole sign-off: make signoff, or make release with the release bars"
 	@echo "Tool versions: make versions"
 
 versions:
@@ -216,9 +220,11 @@ doc-images: doc/img/trk_partition.png doc/img/tiller_trk.png
 .PHONY: doc-images
 
 # Whole sign-off
-# Both levels are rebuilt from the RTL to GDS, the drop runs' feed points
-# are held to the top's layout, the sign-off command judges each level, and
-# the project's own checks and their deliberate faults follow.
+# Both levels are rebuilt from the RTL to GDS and the top's grid ECO runs on
+# the top's database. The drop runs' feed points are held to the top's and
+# the ECO's layouts, the sign-off command judges each level and the ECO,
+# and the project's own checks and their deliberate faults follow, on the
+# signed-off top and on the ECO. The hand-off is built from the ECO.
 # Every step runs, and the summary names those that failed.
 # Only SIGNOFF PASS passes here, since an open item still leaves the level
 # unsigned.
@@ -238,13 +244,18 @@ top-signoff: $(TOP_BUILD)/final.gds
 	@mkdir -p $(BUILD)/logs
 	$(call signoff_whole,$(TOP))
 
-SIGNOFF_STEPS := test partition-final top feed-points-check partition-signoff top-signoff \
+SIGNOFF_STEPS := test partition-final top top-eco feed-points-check eco-feed-points-check \
+  partition-signoff top-signoff eco-signoff \
   partition-check-floorplan top-check-floorplan top-check-fill epoch-partition epoch-top \
   scan-shift-partition scan-shift-top chip-bist flat-timing current-density-partition current-density-top \
   partition-equiv top-equiv \
+  eco-check-floorplan eco-check-fill eco-check-straps eco-current-density eco-flat-timing eco-epoch \
+  eco-scan-shift eco-chip-bist eco-equiv fill-parasitics \
   epoch-fault scan-shift-fault scan-reset-fault floorplan-fault flat-timing-fault top-check-fill-fault \
   top-equiv-fault current-density-fault feed-points-fault chip-bist-fault \
-  handoff power-reports handoff-manifest-fault handoff-abstract-fault
+  $(ECO_FAULT_STEPS) fill-parasitics-fault \
+  handoff power-reports handoff-pad-arcs handoff-manifest-fault handoff-netlist-fault handoff-abstract-fault \
+  handoff-pad-arcs-fault
 
 signoff:
 	@mkdir -p $(BUILD)/logs
