@@ -215,7 +215,13 @@ doc/img/%.png: $(BUILD)/%/final.png
 	@mkdir -p $(@D)
 	convert $< -resize 640x640 $@
 
-doc-images: doc/img/trk_partition.png doc/img/tiller_trk.png
+# The grid at the top of the vertical arm before and after the ECO, drawn
+# from the streams without fill
+doc/img/grid_eco_north.png: $(TOP_BUILD)/final.gds $(ECO_BUILD)/final.gds scripts/grid_picture.py
+	$(PYTHON_EXE) scripts/grid_picture.py --gds $(TOP_BUILD)/merged.gds $(ECO_BUILD)/merged.gds \
+	  --box 1980 3120 2300 3260 --out $@
+
+doc-images: doc/img/trk_partition.png doc/img/tiller_trk.png doc/img/tiller_trk_eco.png doc/img/grid_eco_north.png
 
 .PHONY: doc-images
 
