@@ -15,6 +15,23 @@ tiller_trk,setup_slack_ns,1.00968
 tiller_trk,synth_cells,13552
 tiller_trk,timed_endpoints,17049
 tiller_trk,wire_length_um,1.45986e+06
+tiller_trk_eco,bench_samples_per_cycle,24
+tiller_trk_eco,bench_tracking_end_ns,3.0361e+06
+tiller_trk_eco,bench_tracking_start_ns,2.248e+06
+tiller_trk_eco,cell_area_um2,277340
+tiller_trk_eco,chip_drop_pct,1.05583
+tiller_trk_eco,core_area_um2,8.99808e+06
+tiller_trk_eco,die_area_um2,1.38643e+07
+tiller_trk_eco,excepted_endpoints,5284
+tiller_trk_eco,exceptions,17
+tiller_trk_eco,hold_slack_ns,0.132709
+tiller_trk_eco,max_delays_ns,16.578
+tiller_trk_eco,period_ns,6.578
+tiller_trk_eco,power_mw,293.916
+tiller_trk_eco,setup_slack_ns,1.01062
+tiller_trk_eco,synth_cells,13552
+tiller_trk_eco,timed_endpoints,17049
+tiller_trk_eco,wire_length_um,1.46014e+06
 trk_partition,bench_samples_per_cycle,24
 trk_partition,bench_tracking_end_ns,3.0361e+06
 trk_partition,bench_tracking_start_ns,2.248e+06
