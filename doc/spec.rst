@@ -795,21 +795,44 @@ Results
      - 1.01 mV at (958.8, 630.9)
    * - top
      - VDD
-     - 1.180%
+     - 0.757%
      - 1.2%
-     - 14.2 mV at (2100.1, 2520.8), in the vertical arm between ``u_part_nw``
-       and ``u_part_ne``
+     - 9.08 mV at (2129.0, 1931.1), where the vertical arm meets the
+       horizontal one
    * - top
      - VSS
-     - 0.767%
+     - 0.716%
      - 1.2%
-     - 9.21 mV at (757.4, 2033.9), in the west column
+     - 8.59 mV at the pins of ``u_part_nw``
 
-These are runs P7 and T6. The north margin beside the partitions holds no
-VDD chip strap on this core height, so the grid removes the VDD TopMetal1
-straps that end there, and the VDD drop of the top is near its limit. In T4,
-with the taller partitions, the same happened to VSS (VDD 0.848%, VSS
-1.006%).
+These are runs P10 and E5, with the grid ECO below. Before it (T8) the top
+dropped 1.180% on VDD and 0.767% on VSS.
+
+Grid ECO
+~~~~~~~~
+
+The grid stage removes every TopMetal1 strap that reaches the ring but no
+TopMetal2 strap of its net. On the present core height the north margin
+beside the partitions holds no VDD chip strap and the south margin's VSS
+chip strap starts beyond the reach of the stubs, so 66 VDD and 67 VSS straps
+were removed and the VDD drop of the top came to 1.180%. Release 1.1 mends
+the grid by a metal-only ECO on the top's final database (``make top-eco``),
+with its own sign-off configuration:
+
+* a 9.34 um VDD chip strap in the north margin, 5 um from the VSS strap and
+  ring, with the 66 VDD stubs back, each with the via stack of the VSS stub
+  beside it on the VDD rails;
+* the south VSS chip strap widened to 20 um, so that it overlaps the stubs by
+  a row of TopVia2 cuts, with 65 VSS stubs back;
+* the two VDD straps of the vertical arm beside the northern partitions
+  widened from 4 to 28 um, 4 um from the VSS straps and below the 30 um slit
+  limit, the western one through the north ring.
+
+Widening every arm strap over the whole arm cost 31 ps of shift setup on
+the reset tree to ``u_part_sw``, which runs beneath, so the southern half
+keeps its 4 um straps. The ECO's targets are a top drop of at most 0.9%, a
+chip drop of at most 1.4% at 1.25 times, and slack within 20 ps of T8; the
+record of E1 to E4 gives the steps.
 
 The supply current density check (``make current-density-partition`` and
 ``make current-density-top``) reads the current of every grid segment and via
@@ -831,9 +854,9 @@ them between its TopMetal2 straps.
    * - partition
      - VDD Metal1 rail
      - 27.5% (0.193 mA/um on 0.44 um)
-   * - top
-     - VSS TopMetal1 strap at the south edge
-     - 49.0%
+   * - top, after the grid ECO
+     - VDD TopVia2 cut where the widened arm strap crosses the north ring
+     - 64.9%
 
 Timing budgets
 --------------

@@ -129,6 +129,46 @@ corner with 0.05 ns. Area is standard-cell area without fill.
      - 0
      - 0
      - 821,357 / 277,340
+   * - E1
+     - top ECO
+     - f4e8d6c less its arm straps
+     - north VDD strap and stubs, sign-off of power, drop and goals only: top drop goal missed (VDD 1.074%)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 277,340
+   * - E2
+     - top ECO
+     - f4e8d6c, four arm straps at 16 um
+     - whole run stopped in its DRC step, after 28 checks passed, when the shift setup loss under the widened straps was found
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 277,340
+   * - E3
+     - top ECO
+     - 71375bb
+     - south VSS strap and stubs, VDD arm straps 28 um beside the northern partitions: SIGNOFF PASS, own current density check failed (103.4% on one TopVia2 cut)
+     - +1.011
+     - 0
+     - +0.133
+     - 0
+     - 0
+     - 277,340
+   * - E4
+     - top ECO
+     - e6c9d8a
+     - western VDD arm strap 28 um through the ring: SIGNOFF PASS, every goal and own check passed, figures recorded
+     - +1.011
+     - 0
+     - +0.133
+     - 0
+     - 0
+     - 277,340
 
 The first mutant run of the top (M1) and the power, drop and current-density
 runs (W1) have their own records, as do the whole runs P4 and T3, and P5 and T4. The records are in
@@ -137,4 +177,6 @@ checks of the second plan review's cases on the layouts of P5 and T4, and
 P6 and T5 the first run of ``make signoff`` as one command.
 P7 and T6 record the move of the partition to 63% utilization, and H1 the
 first build of the hand-off views, on the layouts of P6 and T5.
-P8 to P9 and T7 to T8 record the release runs.
+P8 to P9 and T7 to T8 record the release runs of release 1.0, and E1 to E4
+the grid ECO of the top. The ECO's runs judge the configuration
+``tiller_trk_eco`` on the ECO's database, whose cell area is the top's.
