@@ -18,16 +18,19 @@ It stops at once if one of those files is missing.
 The chip's views are built from the ECO top in ``build/tiller_trk_eco`` and
 its own sign-off run in ``build/signoff/tiller_trk_eco``, judged by
 ``signoff/tiller_trk_eco.toml``. Their files keep the name ``tiller_trk``.
-The partition's views are those that the ECO's sign-off run read. To hand off
-another top, set ``HANDOFF_TOP_BUILD``, ``HANDOFF_TOP_RUN_DIR`` and
-``HANDOFF_TOP_CONFIG`` to its folder, its sign-off run and its
-configuration. The power reports follow the same variables. Give the name of the run
-that built the layouts, as the run table names it, so that the manifests
-carry it:
+The partition's views are those that the ECO's sign-off run read. The chip
+top's figures in this document are those of run E4, which the release run E5
+repeats, and the partition's are those of run P9, which P10 repeats.
+
+To hand off another top, set ``HANDOFF_TOP_BUILD``, ``HANDOFF_TOP_RUN_DIR``
+and ``HANDOFF_TOP_CONFIG`` to its folder, its sign-off run and its
+configuration. The power reports follow the same variables. Give the name of
+the run that built the layouts, as the run table names it, so that the
+manifests carry it:
 
 ::
 
-   make handoff HANDOFF_RUN=P9/T8 THREADS=2
+   make handoff HANDOFF_RUN=P10/E5 THREADS=2
 
 You can point ``BUILD`` at a finished build elsewhere. Only the folders
 ``handoff/`` and ``power/`` are written inside it. The whole hand-off takes
@@ -127,7 +130,7 @@ nets of the netlist. The run's verdict must be SIGNOFF PASS, its LVS check
 must have passed, and its dump must hold the instances and ports that the
 check reports as compared. Any difference fails the hand-off.
 
-.. list-table:: Netlists with supply ports against the LVS of runs P9 and T8
+.. list-table:: Netlists with supply ports against the LVS of runs P9 and E4
    :header-rows: 1
    :widths: 20 16 24 14 12 14
 
@@ -187,13 +190,13 @@ delays. The pads are timed from the kit's I/O library, as sign-off times
 them, with the chip's functional constraints. The supply ports are taken
 from the top's final database, because the netlists have none.
 
-On the layouts of runs P9 and T8 a session links 543,253 cell instances,
-107,844 in each partition, and takes 14 to 16 s and 1.0 GB of memory. With
-the partitions inside the model, the minimum period of ``clk_core`` includes
+On the layouts of runs P9 and E4 a session links 543,253 cell instances,
+107,844 in each partition, and writes the model in about 10 s. With the
+partitions inside the model, the minimum period of ``clk_core`` includes
 their register-to-register paths. It is 5.901 ns at the slow corner,
 3.777 ns at the typical corner and 2.549 ns at the fast corner. A model that
-reads the partition's timing views instead sees the top's paths alone and
-gives 5.568, 3.384 and 2.226 ns.
+read the partition's timing views instead saw the top's paths alone and gave
+5.568, 3.384 and 2.226 ns on the release 1.0 top (T8).
 
 .. list-table::
    :header-rows: 1
@@ -284,11 +287,9 @@ error of up to 46 ps at the slow corner (the clock-to-out tables, whose 10 pF
 falls between index points at 6 and 14 pF), 32 ps at the typical corner and
 24 ps at the fast corner, so the check allows 50 ps.
 
-Every arc agrees well within the tolerance at each corner. The figures are
-those of the release 1.0 layouts and sign-off extractions, because the
-comparison has not yet been run on the ECO top.
+Every arc agrees well within the tolerance at each corner.
 
-.. list-table:: Chip Liberty against flat timing, layouts and sign-off extractions of runs P9 and T8
+.. list-table:: Chip Liberty against flat timing, layouts and sign-off extractions of runs P9 and E4
    :header-rows: 1
    :widths: 10 10 18 18 44
 
@@ -306,14 +307,14 @@ comparison has not yet been run on the ECO top.
      - 129
      - 7.8 ps
      - 4.6 ps
-     - late ``clk_core`` rise to ``irq`` fall, 4.130 ns in the model,
-       4.122 ns flat
+     - late ``clk_core`` rise to ``irq`` fall, 4.136 ns in the model,
+       4.128 ns flat
    * - fast
      - 129
      - 5.2 ps
      - 3.0 ps
-     - late ``clk_core`` rise to ``irq`` fall, 2.746 ns in the model,
-       2.741 ns flat
+     - late ``clk_core`` rise to ``irq`` fall, 2.750 ns in the model,
+       2.744 ns flat
 
 The ``clk_core`` insertion delays agree within 12.5 ps at the slow corner,
 4.6 ps at the typical corner and 3.0 ps at the fast corner, so they need no
@@ -350,9 +351,9 @@ to the next. The top is extracted with the whole chip's fill, less what lies
 more than 20 um inside a partition. The partition's obstructions keep the
 top's wires outside its outline, so fill further inside cannot couple to
 them. Fill raises the summed net capacitance by 20.9% in the partition
-(321.2 to 388.3 pF) and by 6.7% in the top (299.3 to 319.3 pF).
+(321.2 to 388.3 pF) and by 6.5% in the top (300.4 to 320.1 pF).
 
-.. list-table:: Worst slack without fill and its change with fill, layouts of runs P9 and T8
+.. list-table:: Worst slack without fill and its change with fill, layouts of runs P9 and E4
    :header-rows: 1
    :widths: 16 10 10 16 16 16 16
 
@@ -408,14 +409,14 @@ them. Fill raises the summed net capacitance by 20.9% in the partition
    * - top
      - shift
      - slow
-     - 3.432 ns
+     - 3.428 ns
      - -0.195 ns
      - 0.399 ns
      - +0.003 ns
    * - top
      - shift
      - fast
-     - 7.288 ns
+     - 7.286 ns
      - -0.079 ns
      - 0.136 ns
      - +0.002 ns
@@ -436,28 +437,29 @@ them. Fill raises the summed net capacitance by 20.9% in the partition
    * - flat chip
      - shift
      - slow
-     - 2.657 ns
-     - -0.216 ns
+     - 2.654 ns
+     - -0.217 ns
      - 0.332 ns
      - +0.009 ns
    * - flat chip
      - shift
      - fast
-     - 6.911 ns
-     - -0.067 ns
+     - 6.910 ns
+     - -0.068 ns
      - 0.097 ns
      - +0.009 ns
 
 In functional mode fill costs at most 117 ps of setup slack, in the partition
 at the slow corner. With fill the partition's worst path runs from a control
 register of channel 1 into its SRAM. Shift mode loses up to 249 ps, against
-more than 2.4 ns of slack. Hold changes by 3 ps at most at each level, and
-the flat chip gains 9 ps. Sign-off extracts with the kit's rules and 1.12
-times the capacitance at the slow corner, so it would see a change larger by
-about that factor, 131 ps. Allow 0.15 ns of setup at the slow corner for
-fill. The functional setup slack that sign-off gives at the slow corner,
-0.674 ns in the partition (P9) and 1.010 ns at the top (T8), covers that
-margin, and hold needs none.
+more than 2.4 ns of slack. Hold changes by 3 ps at most at each level, and the
+flat chip gains 9 ps. With the release 1.0 top (T8) every change came within
+1.1 ps of these. Sign-off extracts with the kit's rules and 1.12 times the
+capacitance at the slow corner, so it would see a change larger by about that
+factor, 131 ps. Allow 0.15 ns of setup at the slow corner for fill. The
+functional setup slack that sign-off gives at the slow corner, 0.674 ns in the
+partition (P9) and 1.011 ns at the top (E4), covers that margin, and hold
+needs none.
 
 ``make fill-parasitics`` takes about two minutes on four threads, most of it
 in reading the chip's fill, and writes its table into
@@ -467,8 +469,9 @@ no capacitance, or when a worst slack with fill is negative. It also fails
 when a fill shape touches a wire of the database, as it does on a GDS that
 was streamed before the database last changed.
 ``make fill-parasitics-fault`` gives it the partition's stream from before
-its fill, and the check fails on it. Set ``FILL_RC_TOP`` to the folder of
-another top, such as the ECO top, to measure that one.
+its fill, and the check fails on it. The check measures the ECO top by
+default. Set ``FILL_RC_TOP`` to the folder of another top, such as the
+release 1.0 top in ``build/tiller_trk``, to measure that one.
 
 Abstracts
 ~~~~~~~~~
@@ -515,7 +518,7 @@ Power reports
 ``make power-reports`` writes the drop and current density reports of each
 level into its hand-off folder, and ``make handoff`` runs it. The figures are
 those of the sign-off runs, at 1.25 times the peak-workload power. The figures
-below come from the release build (runs P9 and T8, commit a656013).
+below are those of runs P9 and E4.
 
 The peak workload is the tracking window of the sign-off workload run
 (``test=workload``, functional mode, 2,248,002 to 3,036,099 ns), in which all
@@ -524,7 +527,7 @@ read at each epoch. Every correlator and integrator then toggles in every
 cycle, while the configuration before the window and the read-back after it
 draw less. Sign-off measures this power at the typical corner (1.20 V, 25 C),
 so the drop and current are those of the typical corner. The chip draws
-293.90 mW there, of which each partition takes 65.95 mW.
+293.92 mW there, of which each partition takes 65.95 mW.
 
 The drop analysis is static and resistive, so the drop is linear in the
 current. The drop at 1.25 times the power is therefore 1.25 times the drop
@@ -533,7 +536,7 @@ the top's TopVia2 arrays over its TopMetal1 straps (585 points on ``VDD``,
 612 on ``VSS``), and the top at the core-side pins of its twelve core supply
 pads (16 and 19 points). Each report lists its feed points.
 
-.. list-table:: Static drop at 1.25 times the peak-workload power, of 1.20 V
+.. list-table:: Static drop at 1.25 times the peak-workload power, of 1.20 V, runs P9 and E4
    :header-rows: 1
    :widths: 14 10 14 12 10 40
 
@@ -557,26 +560,26 @@ pads (16 and 19 points). Each report lists its feed points.
      - ``clkbuf_leaf_1_clk_core`` (958.8, 630.9)
    * - top
      - VDD
-     - 17.69 mV
-     - 1.475%
+     - 11.35 mV
+     - 0.946%
      - 1.5%
-     - ``clkbuf_leaf_3__1004_`` (2100.1, 2520.8)
+     - ``clkbuf_3_1_0__1004_`` (2129.0, 1931.1)
    * - top
      - VSS
-     - 11.51 mV
-     - 0.959%
+     - 10.73 mV
+     - 0.894%
      - 1.5%
-     - ``rebuffer2051`` (757.4, 2033.9)
+     - ``u_part_nw`` (1443.9, 2511.8)
    * - chip
      - VDD
-     - 19.01 mV
-     - 1.585%
+     - 12.67 mV
+     - 1.056%
      - 2.0%
      - the top's worst point with the partition's added
    * - chip
      - VSS
-     - 12.77 mV
-     - 1.064%
+     - 12.00 mV
+     - 1.000%
      - 2.0%
      - the same
 
@@ -589,7 +592,7 @@ vias, against 70% of ``DCCURRENTDENSITY`` in the kit's technology LEF. The
 table gives the worst item of each layer over both rails, as a share of that
 70%. The reports give the rail, the density and the place of each.
 
-.. list-table:: Current density at 1.25 times the peak-workload power
+.. list-table:: Current density at 1.25 times the peak-workload power, runs P9 and E4
    :header-rows: 1
    :widths: 20 40 40
 
@@ -598,10 +601,10 @@ table gives the worst item of each layer over both rails, as a share of that
      - Top
    * - Metal1
      - 27.5% (VDD rail, 0.193 mA/um)
-     - 44.7% (VDD rail, 0.313 mA/um)
+     - 46.5% (VDD rail, 0.325 mA/um)
    * - Via1 to Via4
      - 5.0%
-     - 5.9%
+     - 10.2%
    * - Metal4
      - 0.1%
      -
@@ -610,16 +613,17 @@ table gives the worst item of each layer over both rails, as a share of that
      -
    * - TopVia1
      - 3.6%
-     - 8.4%
+     - 14.6%
    * - TopMetal1
      - 0.5%
-     - 49.0% (VSS strap at the south edge, 5.15 mA/um)
+     - 37.9% (VSS strap at the north ring, 3.98 mA/um)
    * - TopVia2
      -
-     - 46.6%
+     - 64.9% (VDD rail, 4.54 mA per cut, where a 28 um strap between
+       ``u_part_nw`` and ``u_part_ne`` crosses the north ring)
    * - TopMetal2
      -
-     - 36.8%
+     - 30.6%
 
 The supply pins of standard cells and pads are the cells' own metal and are
 listed in the reports but not judged. The top's figures include the current
