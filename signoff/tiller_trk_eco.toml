@@ -10,7 +10,7 @@ gds = "build/tiller_trk_eco/final.gds"
 [frozen]
 start = "build/tiller_trk/final.def"
 keep = ["netlist", "placement", "base_layers", "clock_tree", "pins", "outline"]
-reason = "the ECO adds grid straps, stubs and their via stacks on Metal2 to TopMetal2 in the north margin, and leaves every cell, pin and signal wire of the signed-off top in place"
+reason = "the ECO adds grid straps, stubs and their via stacks on Metal1 to TopMetal2 in the north and south margins and the vertical arm, and routes again the signal nets that they meet, so no metal layer is frozen; every cell, pin and the clock tree of the signed-off top stay in place"
 
 # Targets of the ECO
 # The top's drop at the workload's power, on its worse rail
