@@ -169,6 +169,16 @@ corner with 0.05 ns. Area is standard-cell area without fill.
      - 0
      - 0
      - 277,340
+   * - P10, T9, E5
+     - both, top ECO
+     - 0e5c8b9
+     - release 1.1: make release from a clean clone, SIGNOFF PASS at the partition, the top and the ECO with the release bars, every step passed
+     - +0.674 / +1.010 / +1.011
+     - 0
+     - +0.053 / +0.132 / +0.133
+     - 0
+     - 0
+     - 821,357 / 277,340 / 277,340
 
 The first mutant run of the top (M1) and the power, drop and current-density
 runs (W1) have their own records, as do the whole runs P4 and T3, and P5 and T4. The records are in
@@ -178,5 +188,6 @@ P6 and T5 the first run of ``make signoff`` as one command.
 P7 and T6 record the move of the partition to 63% utilization, and H1 the
 first build of the hand-off views, on the layouts of P6 and T5.
 P8 to P9 and T7 to T8 record the release runs of release 1.0, and E1 to E4
-the grid ECO of the top. The ECO's runs judge the configuration
+the grid ECO of the top, and P10, T9 and E5 the release run of release 1.1.
+The ECO's runs judge the configuration
 ``tiller_trk_eco`` on the ECO's database, whose cell area is the top's.

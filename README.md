@@ -9,7 +9,7 @@ front end, the beamformer and the SPI slave.
 
 ![Tiller-TRK top after routing and the grid ECO](doc/img/tiller_trk_eco.png)
 
-This is release 1.1, commit RELEASE_COMMIT. It changes only the top's power
+This is release 1.1, commit 0e5c8b9. It changes only the top's power
 grid, by a metal-only ECO on the signed-off top database of release 1.0
 (`make top-eco`, record in `runs/e1_e4_grid_eco.rst`). The ECO gives the
 north and south margins beside the partitions a chip strap of the net that
