@@ -32,7 +32,7 @@ The summary, from the make log::
    ==> current-density-partition, current-density-top, eco-current-density   30, 30 and 30 passed
    ==> partition-equiv, top-equiv, eco-equiv   EQUIVALENT
    ==> fill-parasitics             38 passed, 0 failed
-   ==> 23 fault targets            each 1 passed, 0 failed
+   ==> 26 fault targets            each 1 passed, 0 failed
    ==> handoff                     8 passed, 0 failed
    ==> handoff-pad-arcs            15 passed, 0 failed
    signoff: every step passed
