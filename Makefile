@@ -82,16 +82,44 @@ $(PART_BUILD)/synth.v: $(PART_BUILD)/synth.sha
 partition-synth: $(PART_BUILD)/synth.v
 .PHONY: partition-synth
 
+# Cell and SRAM layouts for the streams
+PART_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(SRAM_VIEWS)/gds/$(SRAM).gds
+
 # Layout stages
-# The ECO stage recovers power and mends timing on the routed database
-# before the finish adds fill and extracts.
+# The ECO stage mends timing on the routed database with the fill of the
+# routed layout counted, before the finish adds fill cells and extracts.
 $(eval $(call layout_stage,trk_partition,partition,floorplan,floorplan,$(PART_BUILD)/synth.v,scripts/scan_swap.tcl))
 $(eval $(call layout_stage,trk_partition,partition,pdn,pdn,$(PART_BUILD)/floorplan.odb,))
 $(eval $(call layout_stage,trk_partition,partition,placed,place,$(PART_BUILD)/pdn.odb,scripts/scan_stitch.tcl))
 $(eval $(call layout_stage,trk_partition,partition,cts,clock,$(PART_BUILD)/placed.odb,))
 $(eval $(call layout_stage,trk_partition,partition,routed,route,$(PART_BUILD)/cts.odb,))
-$(eval $(call layout_stage,trk_partition,partition,eco,eco,$(PART_BUILD)/routed.odb,))
+$(eval $(call layout_stage,trk_partition,partition,eco,eco,$(PART_BUILD)/routed.odb,$(PART_BUILD)/routed_fill.txt flow/lib/eco.tcl))
 $(eval $(call layout_stage,trk_partition,partition,final,finish,$(PART_BUILD)/eco.odb,))
+
+# Fill of the routed layout for the ECO stage's extraction
+# The routed DEF is streamed and filled as the finished one is, and the
+# partition's own fill is written as rectangles.
+$(PART_BUILD)/routed_fill.txt: $(PART_BUILD)/routed.odb flow/lib/merge_gds.py flow/$(PART)/fill.py \
+  scripts/fill_rc/fill_shapes.py $(PART_GDS)
+	$(PYTHON_EXE) flow/lib/merge_gds.py --def $(PART_BUILD)/routed.def $(addprefix --lef ,$(KIT_LEFS)) \
+	  $(addprefix --gds ,$(PART_GDS)) --map $(PLATFORM)/sg13g2.map --top $(PART) --out $(PART_BUILD)/routed_merged.gds \
+	  2>&1 | tee $(PART_BUILD)/logs/routed_gds.log
+	$(PYTHON_EXE) flow/$(PART)/fill.py --gds $(PART_BUILD)/routed_merged.gds --def $(PART_BUILD)/routed.def \
+	  --out $(PART_BUILD)/routed_filled.gds --processes $(THREADS) 2>&1 | tee $(PART_BUILD)/logs/routed_fill.log
+	$(PYTHON_EXE) scripts/fill_rc/fill_shapes.py --gds $(PART_BUILD)/routed_filled.gds --def $(PART_BUILD)/routed.def \
+	  --partition $(PART) --alone $(addprefix --layer ,$(FILL_RC_PART_METALS)) --out $@ \
+	  2>&1 | tee -a $(PART_BUILD)/logs/routed_fill.log
+
+# Deliberate fault in the ECO stage's count of limit violations
+# The stage runs on a copy of the routed block with a slew limit of 1 ps
+# planted after its last round, and its count must stop it.
+PART_ECO_FAULT := $(PART_BUILD)/eco_fault
+partition-eco-limit-fault: $(PART_BUILD)/routed.odb $(PART_BUILD)/routed_fill.txt
+	@mkdir -p $(PART_ECO_FAULT)/reports $(PART_ECO_FAULT)/logs
+	cp $(PART_BUILD)/routed.odb $(PART_BUILD)/routed_fill.txt $(PART_ECO_FAULT)/
+	$(call expect_failure,partition-eco-limit-fault,BLOCK_BUILD=$(PART_ECO_FAULT) FLOW_HOOKS=$(PNR_HOOKS) THREADS=$(THREADS) \
+	  ECO_LIMIT_FAULT=1 $(PNR_RUN) flow/$(PART)/eco.tcl,$(PART_ECO_FAULT)/check.log,eco: 0 router markers.* [1-9][0-9]* limit violations remain)
+.PHONY: partition-eco-limit-fault
 
 # The routed and filled database
 partition-route: $(PART_BUILD)/final.odb
@@ -102,7 +130,6 @@ partition-route: $(PART_BUILD)/final.odb
 # the metals up to TopMetal1 are then filled inside the outline, where the
 # abstract's obstructions keep the top's wires out. The top's windows over
 # the partitions reach the kit's minimum density only with this fill.
-PART_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(SRAM_VIEWS)/gds/$(SRAM).gds
 $(PART_BUILD)/merged.gds: $(PART_BUILD)/final.odb flow/lib/merge_gds.py $(PART_GDS)
 	$(PYTHON_EXE) flow/lib/merge_gds.py --def $(PART_BUILD)/final.def $(addprefix --lef ,$(KIT_LEFS)) \
 	  $(addprefix --gds ,$(PART_GDS)) --map $(PLATFORM)/sg13g2.map --top $(PART) --out $@ \
@@ -208,6 +235,7 @@ versions:
 # RTL and its deliberate fault. The testbench itself runs under sign-off.
 test:
 	python3 -m pytest -q model/test_model.py
+	python3 tests/analysis/test_fill_paths.py
 	$(MAKE) xcheck xcheck-fault
 
 .PHONY: test
@@ -259,7 +287,7 @@ SIGNOFF_STEPS := test partition-final top feed-points-check \
   current-density-partition current-density-top partition-equiv top-equiv fill-parasitics \
   epoch-fault scan-shift-fault scan-reset-fault floorplan-fault flat-timing-fault top-check-fill-fault \
   top-check-keepout-fault top-check-straps-fault top-equiv-fault current-density-fault feed-points-fault \
-  chip-bist-fault fill-parasitics-fault \
+  chip-bist-fault fill-parasitics-fault fill-parasitics-nofill-fault partition-eco-limit-fault \
   power-split handoff power-reports handoff-pad-arcs handoff-manifest-fault handoff-netlist-fault \
   handoff-abstract-fault handoff-pad-arcs-fault
 
@@ -277,7 +305,10 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
+# A release names its runs on the command line, for the hand-off manifests
 release:
+	@if [ "$(origin RUN_NAME)" != "command line" ]; then \
+	  echo "release: name the release's runs on the command line, such as RUN_NAME=P12-T11"; exit 1; fi
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 .PHONY: partition-signoff top-signoff signoff release

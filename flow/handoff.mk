@@ -12,7 +12,9 @@ HANDOFF_TOP_CONFIG ?= signoff/$(TOP).toml
 HANDOFF_TOP_RUN_DIR ?= $(SIGNOFF_RUNS)/$(TOP)
 
 # Name of the run that built the layouts, for the manifests
-HANDOFF_RUN ?= $(notdir $(abspath $(BUILD)))
+# A release gives it as RUN_NAME, and other builds take the build folder's.
+RUN_NAME ?= $(notdir $(abspath $(BUILD)))
+HANDOFF_RUN ?= $(RUN_NAME)
 
 # Extraction corners of sign-off by the short names of the views
 HANDOFF_CORNERS := slow typ fast

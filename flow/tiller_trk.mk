@@ -62,7 +62,7 @@ $(eval $(call layout_stage,tiller_trk,top,placed,place,$(TOP_BUILD)/pdn.odb,))
 $(eval $(call layout_stage,tiller_trk,top,scan,scan,$(TOP_BUILD)/placed.odb,))
 $(eval $(call layout_stage,tiller_trk,top,cts,clock,$(TOP_BUILD)/scan.odb,))
 $(eval $(call layout_stage,tiller_trk,top,route,route,$(TOP_BUILD)/cts.odb,))
-$(eval $(call layout_stage,tiller_trk,top,eco,eco,$(TOP_BUILD)/route.odb,))
+$(eval $(call layout_stage,tiller_trk,top,eco,eco,$(TOP_BUILD)/route.odb,$(TOP_BUILD)/route_fill.txt flow/lib/eco.tcl))
 $(eval $(call layout_stage,tiller_trk,top,final,finish,$(TOP_BUILD)/eco.odb,))
 
 # Pictures
@@ -101,27 +101,46 @@ TOP_GDS_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcel
 KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 
+# $(call top_stream,STAGE,PREFIX)
 # The stream reader takes relative LEF paths from the DEF's folder, so every
-# path is made absolute.
-$(TOP_BUILD)/merged.gds: $(TOP_BUILD)/final.odb flow/lib/merge_gds.py $(TOP_LEFS) $(TOP_GDS_LIBS)
-	$(PYTHON_EXE) flow/lib/merge_gds.py --def $(TOP_BUILD)/final.def $(addprefix --lef ,$(abspath $(TOP_LEFS))) \
-	  $(addprefix --gds ,$(TOP_GDS_LIBS)) --map $(PLATFORM)/sg13g2.map --top $(TOP) --out $@ \
-	  2>&1 | tee $(TOP_BUILD)/logs/gds_merge.log
+# path is made absolute. The seal ring's script takes the die's height as
+# its width.
+define top_stream
+$$(TOP_BUILD)/$(2)merged.gds: $$(TOP_BUILD)/$(1).odb flow/lib/merge_gds.py $$(TOP_LEFS) $$(TOP_GDS_LIBS)
+	$$(PYTHON_EXE) flow/lib/merge_gds.py --def $$(TOP_BUILD)/$(1).def $$(addprefix --lef ,$$(abspath $$(TOP_LEFS))) \
+	  $$(addprefix --gds ,$$(TOP_GDS_LIBS)) --map $$(PLATFORM)/sg13g2.map --top $$(TOP) --out $$@ \
+	  2>&1 | tee $$(TOP_BUILD)/logs/$(2)gds_merge.log
 
-# The seal ring's script takes the die's height as its width.
-$(TOP_BUILD)/sealed.gds: $(TOP_BUILD)/merged.gds
-	read width height <<< "$$(sed -n 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) \([0-9]*\) ) ;/\1 \2/p' $(TOP_BUILD)/final.def)"; \
-	$(KLAYOUT_KIT) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py \
-	  -rd width=$$(echo "$$height / 1000" | bc -l) -rd height=$$(echo "$$width / 1000" | bc -l) \
-	  -rd input=$< -rd output=$@ 2>&1 | tee $(TOP_BUILD)/logs/gds_seal.log
+$$(TOP_BUILD)/$(2)sealed.gds: $$(TOP_BUILD)/$(2)merged.gds
+	read width height <<< "$$$$(sed -n 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) \([0-9]*\) ) ;/\1 \2/p' $$(TOP_BUILD)/$(1).def)"; \
+	$$(KLAYOUT_KIT) klayout -n sg13g2 -zz -r $$(KIT_SCRIPTS)/sealring.py \
+	  -rd width=$$$$(echo "$$$$height / 1000" | bc -l) -rd height=$$$$(echo "$$$$width / 1000" | bc -l) \
+	  -rd input=$$< -rd output=$$@ 2>&1 | tee $$(TOP_BUILD)/logs/$(2)gds_seal.log
 
-$(TOP_BUILD)/nofill.gds: $(TOP_BUILD)/sealed.gds flow/tiller_trk/nofill.py
-	$(PYTHON_EXE) flow/tiller_trk/nofill.py --gds $< --def $(TOP_BUILD)/final.def --out $@ \
-	  2>&1 | tee $(TOP_BUILD)/logs/gds_nofill.log
+$$(TOP_BUILD)/$(2)nofill.gds: $$(TOP_BUILD)/$(2)sealed.gds flow/tiller_trk/nofill.py
+	$$(PYTHON_EXE) flow/tiller_trk/nofill.py --gds $$< --def $$(TOP_BUILD)/$(1).def --out $$@ \
+	  2>&1 | tee $$(TOP_BUILD)/logs/$(2)gds_nofill.log
 
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/nofill.gds flow/tiller_trk/fill.py scripts/check_fill.py
-	$(PYTHON_EXE) flow/tiller_trk/fill.py --gds $< --out $@ --processes $(THREADS) 2>&1 | tee $(TOP_BUILD)/logs/gds_fill.log
-	$(PYTHON_EXE) scripts/check_fill.py --gds $@ --def $(TOP_BUILD)/final.def | tee $(TOP_BUILD)/logs/check_fill.log
+$$(TOP_BUILD)/$(2)filled.gds: $$(TOP_BUILD)/$(2)nofill.gds flow/tiller_trk/fill.py
+	$$(PYTHON_EXE) flow/tiller_trk/fill.py --gds $$< --out $$@ --processes $$(THREADS) \
+	  2>&1 | tee $$(TOP_BUILD)/logs/$(2)gds_fill.log
+endef
+
+$(eval $(call top_stream,final,))
+$(eval $(call top_stream,route,route_))
+
+# The finished layout is the filled stream once its fill passes the check.
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/filled.gds scripts/check_fill.py
+	$(PYTHON_EXE) scripts/check_fill.py --gds $< --def $(TOP_BUILD)/final.def | tee $(TOP_BUILD)/logs/check_fill.log
+	cp $< $@
+
+# Fill of the routed chip for the ECO stage's extraction
+# Fill deeper inside a partition than the extraction looks from a top wire
+# is left out, as in the fill parasitics check.
+$(TOP_BUILD)/route_fill.txt: $(TOP_BUILD)/route_filled.gds scripts/fill_rc/fill_shapes.py
+	$(PYTHON_EXE) scripts/fill_rc/fill_shapes.py --gds $< --def $(TOP_BUILD)/route.def --partition $(PART) \
+	  --reach 20 $(addprefix --layer ,Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2) --out $@ \
+	  2>&1 | tee $(TOP_BUILD)/logs/route_fill.log
 
 top-gds: $(TOP_BUILD)/final.gds
 

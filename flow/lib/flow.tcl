@@ -142,3 +142,57 @@ proc report_stage {stage} {
   report_checks -path_delay min_max -path_group asynchronous -group_path_count 1 -digits 3 >> $file
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
 }
+
+# Scale every capacitance of a SPEF by one factor
+proc scale_spef {source target factor} {
+  set input [open $source]
+  set output [open $target w]
+  set section {}
+  while {[gets $input line] >= 0} {
+    if {[string index $line 0] eq "*"} {
+      set section [lindex [split $line " "] 0]
+      if {$section eq "*D_NET"} {
+        set split [string last " " $line]
+        set line "[string range $line 0 $split][expr {[string range $line $split+1 end] * $factor}]"
+      }
+    } elseif {$section eq "*CAP" && $line ne ""} {
+      set split [string last " " $line]
+      set line "[string range $line 0 $split][expr {[string range $line $split+1 end] * $factor}]"
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+}
+
+# Read an extraction at sign-off's capacitance scaling
+# Sign-off takes the kit's extraction rules as nominal and times the slow
+# corner at 1.12 times their capacitance and the fast corner at 0.88 times.
+# Each scene reads the copy of its corner, named by the scene's last word.
+# Nominal wires read up to 0.3 ns of setup better than sign-off on long
+# register read paths.
+proc read_scaled_spef {spef scenes {folder ""}} {
+  if {$folder eq ""} {
+    set folder [file dirname $spef]
+  }
+  set root $folder/[file rootname [file tail $spef]]
+  set factors {slow 1.12 fast 0.88 typ 1.0}
+  set written {}
+  foreach scene $scenes {
+    set corner [lindex [split $scene _] end]
+    if {![dict exists $factors $corner]} {
+      error "read_scaled_spef: scene $scene names no corner"
+    }
+    set file $spef
+    if {$corner eq "slow"} {
+      set file ${root}_max.spef
+    } elseif {$corner eq "fast"} {
+      set file ${root}_min.spef
+    }
+    if {$file ne $spef && $file ni $written} {
+      scale_spef $spef $file [dict get $factors $corner]
+      lappend written $file
+    }
+    read_spef -corner $scene $file
+  }
+}

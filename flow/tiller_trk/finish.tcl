@@ -35,11 +35,11 @@ flow_note "antenna violations $antennas, router markers $markers"
 save_stage final
 write_verilog $build_dir/final.v
 
-# Time the extracted chip
+# Time the extracted chip at sign-off's capacitance scaling
 flow_note "extract parasitics"
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+read_scaled_spef $build_dir/final.spef [lmap scene [get_scenes] {get_full_name $scene}]
 report_stage final
 report_scenes $build_dir/reports/final.rpt
 set boundary [report_boundary]

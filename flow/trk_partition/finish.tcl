@@ -29,11 +29,11 @@ flow_note "antenna violations $antennas, wiring faults $wiring, router markers $
 # Save before extraction, which drops the router's patches
 save_stage final
 
-# Time the extracted block
+# Time the extracted block at sign-off's capacitance scaling
 flow_note "extract parasitics"
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+read_scaled_spef $build_dir/final.spef {slow fast}
 report_stage final
 foreach scene {slow fast} {
   foreach check {-setup -hold} {

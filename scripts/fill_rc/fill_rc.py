@@ -49,6 +49,8 @@ def parse_arguments():
     parser.add_argument("--tolerance", type=float, required=True,
                         help="largest difference, in ns, of the reference from the finish stage's report")
     parser.add_argument("--flat", required=True, help="command line of the flat timing check, without its files")
+    parser.add_argument("--setup-bar", type=float, required=True,
+                        help="least functional setup slack at the slow corner with fill, in ns")
     return parser.parse_args()
 
 
@@ -72,7 +74,7 @@ def read_fill(args, level, tally):
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "fill_shapes.py")
     if level == args.partition:
         build, metals = args.partition_build, args.partition_metal
-        extra = ["--gds", args.partition_gds, "--chip", args.top_gds]
+        extra = ["--gds", args.partition_gds, "--chip", args.top_gds, "--own-out", os.path.join(work, "fill_own.txt")]
     else:
         build, metals = args.top_build, args.top_metal
         extra = ["--gds", args.top_gds, "--reach", str(args.reach)]
@@ -279,6 +281,21 @@ def main():
                 return 1
             results[(level, variant)] = figures
 
+    # Time the partition with its own fill alone
+    # The difference to the full fill is the share of the chip's fill over
+    # the partition. It is reported and not judged.
+    own, _ = run_session(arguments, arguments.partition, "own", os.path.join(arguments.work, arguments.partition,
+                         "fill_own.txt"), tally, MODES[0], modes[MODES[0]])
+    if own is None:
+        print(f"{tally.passed} passed, {tally.failed} failed", flush=True)
+        return 1
+    for corner in CORNERS:
+        name = f"{MODES[0]}_{corner}"
+        full = results[(arguments.partition, "fill")][name]["setup"]
+        print(f"{arguments.partition} {name} setup with its own fill alone {own[name]['setup']:+.3f} ns, "
+              f"with the chip's fill too {full:+.3f} ns, the chip's share {full - own[name]['setup']:+.3f} ns",
+              flush=True)
+
     # Hold the reference to the finish stage and the fill to the extraction
     for level in levels:
         check_reference(arguments, level, results[(level, "reference")], tally)
@@ -306,8 +323,11 @@ def main():
             before = results[(level, "reference")][name]
             after = results[(level, "fill")][name]
             rows.append((level, *name.split("_"), before["setup"], after["setup"], before["hold"], after["hold"]))
-            for check in ("setup", "hold"):
-                tally.judge(after[check] >= 0, f"{level} {name} {check} WNS with fill {after[check]:+.3f} ns")
+            bar = arguments.setup_bar if name == "func_slow" else 0.0
+            tally.judge(after["setup"] >= bar, f"{level} {name} setup WNS with fill {after['setup']:+.3f} ns, "
+                                               f"at least {bar:+.3f} ns")
+            tally.judge(after["hold"] >= 0, f"{level} {name} hold WNS with fill {after['hold']:+.3f} ns, "
+                                            f"at least +0.000 ns")
 
     table = os.path.join(arguments.work, "fill_rc.tsv")
     header = ("level", "mode", "corner", "setup_no_fill", "setup_fill", "setup_change",

@@ -2,6 +2,7 @@
 
 set level $::env(FILL_LEVEL)
 source flow/$level/setup.tcl
+source flow/lib/eco.tcl
 set level_dir $build_dir
 set build_dir $::env(FILL_SESSION)
 set shapes $::env(FILL_SHAPES)
@@ -34,38 +35,17 @@ if {$level eq "tiller_trk"} {
   set scenes {slow fast}
 }
 set chip [ord::get_db_block]
-set tech [ord::get_db_tech]
 
 # Add the fill as wires of one ground net
-# The extraction then counts every coupling to fill as capacitance to
-# ground. Floating fill adds less, so the figures are an upper bound.
 if {$shapes ne ""} {
-  set net [odb::dbNet_create $chip metal_fill]
-  $net setSpecial
-  $net setSigType GROUND
-  set wire [odb::dbSWire_create $net ROUTED]
-  set counts [dict create]
-  set handle [open $shapes]
-  while {[gets $handle line] >= 0} {
-    lassign $line name left bottom right top
-    set layer [$tech findLayer $name]
-    if {$layer eq "NULL" || $layer eq ""} {
-      error "fill: no layer $name in the technology"
-    }
-    odb::dbSBox_create $wire $layer $left $bottom $right $top STRIPE
-    dict incr counts $name
-  }
-  close $handle
-  dict for {name count} $counts {
-    flow_note "fill on $name: $count rectangles"
-  }
+  draw_fill $shapes
 }
 
-# Extract and time
+# Extract and time at sign-off's capacitance scaling
 flow_note "extract parasitics"
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $::env(FILL_SPEF)
-read_spef $::env(FILL_SPEF)
+read_scaled_spef $::env(FILL_SPEF) $scenes $build_dir
 
 # Write the worst slack of every scene
 set figures [open $build_dir/figures.tsv w]
@@ -82,4 +62,14 @@ foreach scene $scenes {
   }
 }
 close $figures
+
+# Write the worst setup paths of the slow scenes with their nets
+set worst $build_dir/worst_setup.rpt
+file delete -force $worst
+foreach scene $scenes {
+  if {[string match *slow $scene]} {
+    report_checks -path_delay max -scene $scene -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+      -fields {net capacitance slew fanout input_pins} -format full_clock_expanded -digits 3 >> $worst
+  }
+}
 flow_note "done"

@@ -52,17 +52,22 @@ def partition_fill(args, start):
     # each instance, brought into the partition's coordinates. The instances
     # differ, so the fill over all four is taken together.
     layout, top = read_layout(args.gds)
-    chip, chip_top = read_layout(args.chip)
     if top.name != args.partition:
         sys.exit(f"fill_shapes: the top cell of {args.gds} is {top.name}, not {args.partition}")
-    instances = [inst for inst in chip_top.each_inst() if chip.cell(inst.cell_index).name == args.partition]
-    if not instances:
-        sys.exit(f"fill_shapes: {args.chip} places no {args.partition}")
-    if abs(layout.dbu - chip.dbu) > 1e-12:
-        sys.exit("fill_shapes: the two layouts have different database units")
-    report(f"read {args.gds} and {args.chip}, {len(instances)} instances", start)
+    instances = []
+    if args.chip:
+        chip, chip_top = read_layout(args.chip)
+        instances = [inst for inst in chip_top.each_inst() if chip.cell(inst.cell_index).name == args.partition]
+        if not instances:
+            sys.exit(f"fill_shapes: {args.chip} places no {args.partition}")
+        if abs(layout.dbu - chip.dbu) > 1e-12:
+            sys.exit("fill_shapes: the two layouts have different database units")
+        report(f"read {args.gds} and {args.chip}, {len(instances)} instances", start)
+    else:
+        report(f"read {args.gds}, the partition's own fill alone", start)
     outline = top.bbox()
     regions = {}
+    own_regions = {}
     own_counts = {}
     for number, name in METALS.items():
         region = db.Region()
@@ -71,7 +76,8 @@ def partition_fill(args, start):
         if index is not None:
             region += raw_region(top.begin_shapes_rec(index))
         own = region.count()
-        index = chip.find_layer(number, FILL)
+        own_regions[name] = region.dup() & db.Region(outline)
+        index = chip.find_layer(number, FILL) if instances else None
         if index is not None:
             for inst in instances:
                 shapes = chip_top.begin_shapes_rec_touching(index, inst.bbox())
@@ -81,7 +87,7 @@ def partition_fill(args, start):
         report(f"{name}: {own} shapes of the partition, {region.count() - own} of the chip over its instances", start)
         regions[name] = region & db.Region(outline)
         own_counts[name] = own
-    return layout, top, regions, own_counts
+    return layout, top, regions, own_counts, own_regions
 
 
 def top_fill(args, start):
@@ -107,33 +113,14 @@ def top_fill(args, start):
         report(f"{name}: {total} shapes, {region.count()} of them outside the partitions or within "
                f"{args.reach:g} um of their edges", start)
         regions[name] = region
-    return layout, top, regions, {name: region.count() for name, region in regions.items()}
+    return layout, top, regions, {name: region.count() for name, region in regions.items()}, None
 
 
-def main():
-    parser = argparse.ArgumentParser(description="write the metal fill of a level as rectangles for extraction")
-    parser.add_argument("--gds", required=True, help="the level's filled layout")
-    parser.add_argument("--def", dest="def_file", required=True, help="the level's routed DEF, for its units")
-    parser.add_argument("--partition", required=True, help="cell name of the partition")
-    parser.add_argument("--chip", help="the chip's filled layout, for a partition")
-    parser.add_argument("--reach", type=float, default=20.0,
-                        help="depth inside a partition, in um, beyond which the chip's fill is left out")
-    parser.add_argument("--layer", action="append", required=True, help="metal that must hold fill")
-    parser.add_argument("--out", required=True)
-    args = parser.parse_args()
-    start = time.time()
-
-    if args.chip:
-        layout, top, regions, judged = partition_fill(args, start)
-        kind = "of the partition's own"
-    else:
-        layout, top, regions, judged = top_fill(args, start)
-        kind = "near the top's wires"
-
+def write_shapes(path, regions, layout, def_file):
     # Write every shape as rectangles in the DEF's units
-    scale = 1.0 / (def_units(args.def_file) * layout.dbu)
+    scale = 1.0 / (def_units(def_file) * layout.dbu)
     written = 0
-    with open(args.out, "w") as handle:
+    with open(path, "w") as handle:
         for name, region in regions.items():
             for polygon in region.each():
                 pieces = [polygon] if polygon.is_box() else polygon.decompose_trapezoids(db.Polygon.TD_htrapezoids)
@@ -144,7 +131,38 @@ def main():
                     handle.write(f"{name} {round(box.left * scale)} {round(box.bottom * scale)} "
                                  f"{round(box.right * scale)} {round(box.top * scale)}\n")
                     written += 1
+    return written
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write the metal fill of a level as rectangles for extraction")
+    parser.add_argument("--gds", required=True, help="the level's filled layout")
+    parser.add_argument("--def", dest="def_file", required=True, help="the level's routed DEF, for its units")
+    parser.add_argument("--partition", required=True, help="cell name of the partition")
+    parser.add_argument("--chip", help="the chip's filled layout, for a partition")
+    parser.add_argument("--alone", action="store_true", help="a partition's own fill, without the chip's")
+    parser.add_argument("--own-out", help="file for a partition's own fill alone, beside --out")
+    parser.add_argument("--reach", type=float, default=20.0,
+                        help="depth inside a partition, in um, beyond which the chip's fill is left out")
+    parser.add_argument("--layer", action="append", required=True, help="metal that must hold fill")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    start = time.time()
+
+    if args.chip or args.alone:
+        layout, top, regions, judged, own_regions = partition_fill(args, start)
+        kind = "of the partition's own"
+    else:
+        layout, top, regions, judged, own_regions = top_fill(args, start)
+        kind = "near the top's wires"
+
+    written = write_shapes(args.out, regions, layout, args.def_file)
     report(f"wrote {written} rectangles into {args.out}", start)
+    if args.own_out:
+        if own_regions is None:
+            sys.exit("fill_shapes: --own-out needs a partition")
+        written = write_shapes(args.own_out, own_regions, layout, args.def_file)
+        report(f"wrote {written} rectangles of the partition's own fill into {args.own_out}", start)
 
     # Fail where a metal that must hold fill has none
     failed = 0

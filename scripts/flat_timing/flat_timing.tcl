@@ -37,12 +37,17 @@ foreach instance $instances {
 }
 
 # Read each partition's parasitics under its instance, then the top's own
-# These are the layout flows' own extractions, one for both corners, while
-# sign-off extracts afresh with maximum RC at slow and minimum RC at fast.
-foreach instance $instances {
-  read_spef -path $instance $::env(FLAT_PARTITION_SPEF)
+# These are the layout flows' own extractions, scaled as sign-off scales
+# its own, by 1.12 at the slow corner and 0.88 at the fast one.
+set factor [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+foreach {level source} {partition FLAT_PARTITION_SPEF top FLAT_TOP_SPEF} {
+  set scaled($level) $build_dir/${level}_$corner.spef
+  scale_spef $::env($source) $scaled($level) $factor
 }
-read_spef $::env(FLAT_TOP_SPEF)
+foreach instance $instances {
+  read_spef -path $instance $scaled(partition)
+}
+read_spef $scaled(top)
 flow_note "parasitics read"
 
 # Read the chip constraints of this mode with the trees built
@@ -92,6 +97,12 @@ foreach {check side} {setup max hold min} {
   figure ${check}_wns [format %.4f [worst_slack -$side]]
   figure ${check}_tns [format %.4f [total_negative_slack -$side]]
   figure ${check}_failing [sta::endpoint_violation_count $side]
+}
+
+# Write the worst setup paths with their nets
+if {$corner eq "slow"} {
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -fields {net capacitance slew fanout input_pins} -format full_clock_expanded -digits 3 > $build_dir/worst_setup.rpt
 }
 
 # Worst of a set of path ends, as slack, startpoint and endpoint
