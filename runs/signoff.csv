@@ -2,20 +2,20 @@ name,figure,value
 tiller_trk,bench_samples_per_cycle,24
 tiller_trk,bench_tracking_end_ns,3.0361e+06
 tiller_trk,bench_tracking_start_ns,2.248e+06
-tiller_trk,cell_area_um2,280914
-tiller_trk,chip_drop_pct,0.793542
+tiller_trk,cell_area_um2,284064
+tiller_trk,chip_drop_pct,0.795208
 tiller_trk,core_area_um2,8.66349e+06
 tiller_trk,die_area_um2,1.34535e+07
 tiller_trk,excepted_endpoints,5336
 tiller_trk,exceptions,17
-tiller_trk,hold_slack_ns,0.128702
+tiller_trk,hold_slack_ns,0.115165
 tiller_trk,max_delays_ns,16.578
 tiller_trk,period_ns,6.578
-tiller_trk,power_mw,209.205
-tiller_trk,setup_slack_ns,0.25562
+tiller_trk,power_mw,210.494
+tiller_trk,setup_slack_ns,0.36056
 tiller_trk,synth_cells,12633
 tiller_trk,timed_endpoints,17117
-tiller_trk,wire_length_um,1.47944e+06
+tiller_trk,wire_length_um,1.484e+06
 tiller_trk_eco,bench_samples_per_cycle,24
 tiller_trk_eco,bench_tracking_end_ns,3.0361e+06
 tiller_trk_eco,bench_tracking_start_ns,2.248e+06
@@ -36,15 +36,15 @@ tiller_trk_eco,wire_length_um,1.46014e+06
 trk_partition,bench_samples_per_cycle,24
 trk_partition,bench_tracking_end_ns,3.0361e+06
 trk_partition,bench_tracking_start_ns,2.248e+06
-trk_partition,cell_area_um2,765163
+trk_partition,cell_area_um2,771441
 trk_partition,core_area_um2,1.68289e+06
 trk_partition,die_area_um2,1.69899e+06
 trk_partition,excepted_endpoints,0
 trk_partition,exceptions,3
-trk_partition,hold_slack_ns,0.047773
+trk_partition,hold_slack_ns,0.05352
 trk_partition,period_ns,6.578
-trk_partition,power_mw,46.0893
-trk_partition,setup_slack_ns,0.266294
+trk_partition,power_mw,46.1794
+trk_partition,setup_slack_ns,0.753726
 trk_partition,synth_cells,31004
 trk_partition,timed_endpoints,53887
-trk_partition,wire_length_um,2.09276e+06
+trk_partition,wire_length_um,2.0924e+06
