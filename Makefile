@@ -121,6 +121,20 @@ partition-eco-limit-fault: $(PART_BUILD)/routed.odb $(PART_BUILD)/routed_fill.tx
 	  ECO_LIMIT_FAULT=1 $(PNR_RUN) flow/$(PART)/eco.tcl,$(PART_ECO_FAULT)/check.log,eco: 0 router markers.* [1-9][0-9]* limit violations remain)
 .PHONY: partition-eco-limit-fault
 
+# Trial C1: each level's ECO stage on a copy of its routed database, with
+# every clock wire that the router moves put back afterwards. The stage
+# must stop on the router's markers, and the trial names them.
+CLOCK_TRIAL := $(BUILD)/clock_trial
+clock-hold-trial:
+	@mkdir -p $(CLOCK_TRIAL)/$(PART)/reports $(CLOCK_TRIAL)/$(PART)/logs $(CLOCK_TRIAL)/$(TOP)/reports $(CLOCK_TRIAL)/$(TOP)/logs
+	cp $(PART_BUILD)/routed.odb $(PART_BUILD)/routed_fill.txt $(CLOCK_TRIAL)/$(PART)/
+	cp $(TOP_BUILD)/route.odb $(TOP_BUILD)/route_fill.txt $(CLOCK_TRIAL)/$(TOP)/
+	BLOCK_BUILD=$(CLOCK_TRIAL)/$(PART) THREADS=$(THREADS) TRIAL_LEVEL=$(PART) \
+	  $(PNR_RUN) scripts/analysis/clock_hold_trial.tcl 2>&1 | tee $(CLOCK_TRIAL)/$(PART)/trial.log
+	BLOCK_BUILD=$(CLOCK_TRIAL)/$(TOP) THREADS=$(THREADS) TRIAL_LEVEL=$(TOP) PART_ABSTRACT=$(PART_ABSTRACT) \
+	  $(PNR_RUN) scripts/analysis/clock_hold_trial.tcl 2>&1 | tee $(CLOCK_TRIAL)/$(TOP)/trial.log
+.PHONY: clock-hold-trial
+
 # The routed and filled database
 partition-route: $(PART_BUILD)/final.odb
 .PHONY: partition-route

@@ -80,6 +80,25 @@ The clock nets now go to the router as first nets, which give way last.
 The router rewired one clock net of the partition
 (``clknet_leaf_79_clk_core``) and two of the top
 (``clknet_leaf_0_u_beamformer__00001_``, ``clknet_leaf_2_u_reg_master__0002_``),
-each by one jog that adds 0.96 um, where 2.0 rewired 15 and 28. The
-router has no way to hold a wire fixed, and no trial here found why it
-moves these three, so they stay listed as open.
+each by one jog that adds 0.96 um, where 2.0 rewired 15 and 28.
+
+Trial C1 shows why. ``scripts/analysis/clock_hold_trial.tcl`` runs each
+level's ECO stage on a copy of the Y2 routed database with the router
+wrapped: it keeps a copy of every clock wire that the router cannot see and
+puts back each clock wire that the router changed. The router's own check
+then finds a short for every wire put back, each on Metal2 against a net
+that the stage routes again::
+
+   partition  Short  net6465 and clknet_leaf_79_clk_core
+              (1259.90, 712.18) to (1260.10, 712.89) on Metal2
+   top        Short  u_beamformer.half_2[1][3] and clknet_leaf_0_u_beamformer__00001_
+              (381.50, 1540.00) to (381.70, 1540.71) on Metal2
+   top        Short  net4993 and clknet_leaf_2_u_reg_master__0002_
+              (2143.12, 1930.60) to (2143.30, 1930.89) on Metal2
+
+The router has no way to hold a wire fixed, so where it lays a changed net
+through a clock wire's track, the clock wire makes way. The three jogs stay
+listed.
+
+``make clock-hold-trial`` runs it on copies of the levels' routed databases
+in ``build/clock_trial``. The stage then stops on the markers, as it must.
