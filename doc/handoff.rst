@@ -18,14 +18,10 @@ It stops at once if one of those files is missing.
 The chip's views are built from the top in ``build/tiller_trk`` and its own
 sign-off run in ``build/signoff/tiller_trk``, judged by
 ``signoff/tiller_trk.toml``. The partition's views are those that the top's
-sign-off run read. The figures in this document are those of release 2.0,
-from the partition's run P11 and the top's run T10. T10 failed only its
-record check, because the new goal figure ``chip_drop_pct`` was not yet
-recorded in the run table. After it was recorded, the whole top sign-off was
-run again with the release bars on the same build as run T10b
-(``build/signoff/tiller_trk_rerun``), and T10b passed with the same figures.
-The chip's views were built from T10b, with ``HANDOFF_TOP_RUN_DIR`` set to its
-folder.
+sign-off run read. The figures in this document are those of release 2.1,
+from the partition's run P12 and the top's run T11, which passed with the
+release bars in one ``make release RUN_NAME=P12-T11``. The hand-off folders
+were built in that run, and their manifests name it.
 
 To hand off another top, set ``HANDOFF_TOP_BUILD``, ``HANDOFF_TOP_RUN_DIR``
 and ``HANDOFF_TOP_CONFIG`` to its folder, its sign-off run and its
@@ -135,7 +131,7 @@ nets of the netlist. The run's verdict must be SIGNOFF PASS, its LVS check
 must have passed, and its dump must hold the instances and ports that the
 check reports as compared. Any difference fails the hand-off.
 
-.. list-table:: Netlists with supply ports against the LVS of runs P11 and T10
+.. list-table:: Netlists with supply ports against the LVS of runs P12 and T11
    :header-rows: 1
    :widths: 20 16 24 14 12 14
 
@@ -146,22 +142,20 @@ check reports as compared. Any difference fails the hand-off.
      - Nets
      - Ports
    * - ``trk_partition``
-     - 99,494
-     - 337,750
-     - 198,994
-     - 37,447
+     - 99,065
+     - 337,590
+     - 198,136
+     - 37,796
      - 122
    * - ``tiller_trk``
-     - 107,445
-     - 270,323
-     - 215,344
-     - 15,609
+     - 107,264
+     - 270,127
+     - 214,982
+     - 15,691
      - 39
 
-On the layouts of release 2.0, no net names had to be mapped
-between the netlists. The chip's netlist gave the same counts against the LVS
-of T10 and of T10b, but only the check against T10b passed, because T10's
-verdict is SIGNOFF FAIL. The partition instances of the chip's netlist are
+On the layouts of release 2.1, no net names had to be mapped
+between the netlists. The partition instances of the chip's netlist are
 compared at their pins, as LVS treats them. ``make handoff-netlist-fault`` moves the first ``VDD`` pin of a
 cell in a copy of the chip's ``.pg.v`` to ``VSS`` and shows the comparison
 failing on it.
@@ -297,10 +291,9 @@ falls between index points at 6 and 14 pF), 32 ps at the typical corner and
 24 ps at the fast corner, so the check allows 50 ps.
 
 The check fails when an arc differs by more than that. The largest
-differences on the layouts of release 2.0 are these. The extraction of T10b
-equals that of T10 apart from its date line.
+differences on the layouts of release 2.1 are these.
 
-.. list-table:: Chip Liberty against flat timing, layouts and sign-off extractions of runs P11 and T10b
+.. list-table:: Chip Liberty against flat timing, layouts and sign-off extractions of runs P12 and T11
    :header-rows: 1
    :widths: 10 10 18 18 44
 
@@ -311,21 +304,21 @@ equals that of T10 apart from its date line.
      - Largest difference
    * - slow
      - 129
-     - 11.7 ps
+     - 11.5 ps
      - 12.5 ps
-     - latest ``sample_clk`` fall, 1.692 ns in the model, 1.679 ns flat
+     - latest ``sample_clk`` fall, 1.726 ns in the model, 1.714 ns flat
    * - typical
      - 129
-     - 8.4 ps
+     - 7.1 ps
      - 4.6 ps
-     - late ``clk_core`` rise to ``epoch`` rise, 4.518 ns in the model,
-       4.509 ns flat
+     - late ``clk_core`` rise to ``epoch`` fall, 4.142 ns in the model,
+       4.135 ns flat
    * - fast
      - 129
-     - 5.1 ps
+     - 3.9 ps
      - 3.0 ps
-     - late ``clk_core`` rise to ``irq`` fall, 2.810 ns in the model,
-       2.805 ns flat
+     - late ``spi_sclk`` rise to ``spi_miso`` fall, 2.393 ns in the model,
+       2.389 ns flat
 
 The ``clk_core`` insertion delays agree within 12.5 ps at the slow corner,
 4.6 ps at the typical corner and 3.0 ps at the fast corner. Allow that much
@@ -343,29 +336,30 @@ level's GDS after routing, so neither the layout flow's extraction nor that
 of sign-off sees it. ``make fill-parasitics`` measures what the fill costs.
 It reads the fill shapes of each level's final GDS, adds them to the level's
 final database as wires of one extra net tied to ground, and extracts the
-level again with the layout flow's rules. Each level is then timed in both
-modes at the slow and fast corners, with the constraints and timing views of
-its finish stage, and the chip is timed flat with the filled parasitics of
-both levels, as ``make flat-timing`` times it. Functional mode holds
-``scan_en`` low, as the constraints and sign-off hold it. The same sessions
-without the fill give the reference, which must match each level's finish
-report within 10 ps.
+level again with the layout flow's rules, scaled as sign-off scales its own
+(1.12 times the capacitance at the slow corner, 0.88 at the fast one). Each
+level is then timed in both modes at the slow and fast corners, with the
+constraints and timing views of its finish stage, and the chip is timed
+flat with the filled parasitics of both levels, as ``make flat-timing``
+times it. Functional mode holds ``scan_en`` low, as the constraints and
+sign-off hold it. The same sessions without the fill give the reference,
+which must match each level's finish report within 10 ps.
 
 A grounded fill shape turns every coupling to it into capacitance to ground.
 Real fill floats and adds less, so the figures below are an upper bound on
 the cost of fill.
 
 The partition is extracted with its own fill and with the chip's fill over
-all four of its instances at once. The chip's fill tops up the partition's
-in its gaps, mostly on Metal4 over the SRAMs, and differs from one instance
-to the next. The top is extracted with the whole chip's fill, less what lies
-more than 20 um inside a partition. The partition's obstructions keep the
-top's wires outside its outline, so fill further inside cannot couple to
-them. Fill raises the summed net capacitance by 21.5% in the
-partition (297.0 to 360.7 pF) and by 5.8% in the top
-(314.2 to 332.5 pF).
+all four of its instances at once, and once more with its own fill alone.
+The chip's fill tops up the partition's in its gaps and differs from one
+instance to the next. It changes no worst slack of the partition. The top
+is extracted with the whole chip's fill, less what lies more than 20 um
+inside a partition. The partition's obstructions keep the top's wires
+outside its outline, so fill further inside cannot couple to them. Fill
+raises the summed net capacitance by 21.5% in the partition (296.5 to
+360.2 pF) and by 5.7% in the top (319.6 to 337.7 pF).
 
-.. list-table:: Worst slack without fill and its change with fill, layouts of runs P11 and T10
+.. list-table:: Worst slack without fill and its change with fill, layouts of runs P12 and T11, in ns
    :header-rows: 1
    :widths: 16 10 10 16 16 16 16
 
@@ -379,108 +373,112 @@ partition (297.0 to 360.7 pF) and by 5.8% in the top
    * - partition
      - func
      - slow
-     - +0.367
-     - -0.332
-     - +0.210
-     - -0.026
+     - +0.707
+     - -0.208
+     - +0.224
+     - -0.032
    * - partition
      - func
      - fast
-     - +2.340
-     - -0.132
-     - +0.060
-     - -0.008
+     - +2.528
+     - -0.037
+     - +0.067
+     - -0.004
    * - partition
      - shift
      - slow
-     - +19.239
-     - -0.413
-     - +0.210
-     - -0.026
+     - +19.381
+     - -0.366
+     - +0.224
+     - -0.032
    * - partition
      - shift
      - fast
-     - +21.913
-     - -0.174
-     - +0.060
-     - -0.008
+     - +22.068
+     - -0.112
+     - +0.067
+     - -0.004
    * - top
      - func
      - slow
-     - +0.498
-     - -0.075
-     - +0.387
-     - +0.004
+     - +0.344
+     - -0.073
+     - +0.354
+     - +0.007
    * - top
      - func
      - fast
-     - +2.792
-     - -0.016
-     - +0.132
+     - +2.933
+     - -0.011
+     - +0.116
      - +0.002
    * - top
      - shift
      - slow
-     - +1.952
-     - -0.144
-     - +0.387
-     - +0.004
+     - +2.396
+     - -0.118
+     - +0.354
+     - +0.007
    * - top
      - shift
      - fast
-     - +6.604
-     - -0.058
-     - +0.132
+     - +6.979
+     - -0.032
+     - +0.116
      - +0.002
    * - flat chip
      - func
      - slow
-     - +0.379
-     - -0.189
-     - +0.329
-     - +0.012
+     - +0.344
+     - -0.073
+     - +0.323
+     - +0.014
    * - flat chip
      - func
      - fast
-     - +2.792
-     - -0.016
+     - +2.933
+     - -0.011
      - +0.103
-     - +0.002
+     - +0.001
    * - flat chip
      - shift
      - slow
-     - +1.952
-     - -0.144
-     - +0.329
-     - +0.012
+     - +2.396
+     - -0.167
+     - +0.323
+     - +0.014
    * - flat chip
      - shift
      - fast
-     - +6.604
-     - -0.104
+     - +6.954
+     - -0.082
      - +0.103
-     - +0.002
+     - +0.001
 
-In functional mode fill costs at most 0.332 ns of setup slack, at
-the partition's slow corner. Shift mode loses up to 0.413 ns, and hold changes by at
-most 0.026 ns. Sign-off extracts with the kit's rules and 1.12 times the
-capacitance at the slow corner, so it would see a change larger by about
-that factor, 0.372 ns. Allow 0.15 ns of setup at the slow corner for
-fill, which release 2.0 holds as a goal at each level. The functional setup
-slack that sign-off gives at the slow corner is +0.266 ns in the partition
-and +0.256 ns at the top.
+In functional mode fill costs at most 0.208 ns of setup slack, at the
+partition's slow corner. Shift mode loses up to 0.366 ns, and hold changes
+by at most 0.032 ns. With the fill counted, functional setup at the slow
+corner is +0.498 ns in the partition, +0.271 ns at the top and +0.271 ns
+flat, and the check holds each of them to at least +0.15 ns. If you place
+the partition with a fill of your own, allow 0.21 ns of functional setup at
+the slow corner for it, the largest cost measured here.
 
-``make fill-parasitics`` takes about 2.4 minutes on four threads, most of it
+``make fill-parasitics`` takes about 3 minutes on four threads, most of it
 in reading the chip's fill, and writes its table into
 ``build/fill_rc/fill_rc.tsv``. It fails when a metal of a level holds no
 fill, when the reference departs from the finish report, when the fill adds
-no capacitance, or when a worst slack with fill is negative. It also fails
-when a fill shape touches a wire of the database, as it does on a GDS that
-was streamed before the database last changed.
-``make fill-parasitics-fault`` gives it the partition's stream from before
-its fill, and the check fails on it. The check measures the top in
-``build/tiller_trk`` by default. Set ``FILL_RC_TOP`` to the folder of another
-top to measure that one.
+no capacitance, when functional setup with fill at the slow corner is under
++0.15 ns, or when any other worst slack with fill is negative. It also
+fails when a fill shape touches a wire of the database, as it does on a GDS
+that was streamed before the database last changed.
+``make fill-parasitics-fault`` sizes the buffers and inverters of the
+partition's ten worst paths of each path group down to drive 1 in a copy of
+its layout, routes and fills the copy again, and the check fails on its
+setup with fill.
+``make fill-parasitics-nofill-fault`` gives the check the partition's
+stream from before its fill, and it fails there too. The check measures the
+top in ``build/tiller_trk`` by default. Set ``FILL_RC_TOP`` to the folder of
+another top to measure that one.
 
 Abstracts
 ~~~~~~~~~
@@ -505,7 +503,10 @@ Manifest
 ``manifest.json`` lists every file of the folder with its size and SHA-256,
 and records the run name, the commit of the checkout that built the hand-off,
 whether that checkout had uncommitted changes, and the source files whose
-content differs from what the sign-off run read. You can check a received
+content differs from what the sign-off run read. The run name is
+``RUN_NAME`` from make's command line, which ``make release`` requires
+(``make release RUN_NAME=P12-T11``). Other builds take the name of the build
+folder. You can check a received
 file with ``sha256sum`` against its entry.
 
 ``signed_off`` compares files with the inputs that sign-off recorded. The
@@ -527,7 +528,7 @@ Power reports
 ``make power-reports`` writes the drop and current density reports of each
 level into its hand-off folder, and ``make handoff`` runs it. The figures are
 those of the sign-off runs, at 1.25 times the peak-workload power. The figures
-below are those of runs P11 and T10.
+below are those of runs P12 and T11.
 
 The peak workload is the tracking window of the sign-off workload run
 (``test=workload``, functional mode, 2,248,002 to 3,036,099 ns), in which all
@@ -536,8 +537,9 @@ read at each epoch. Every correlator and integrator then toggles in every
 cycle, while the configuration before the window and the read-back after it
 draw less. Sign-off measures this power at the typical corner (1.20 V, 25 C),
 so the drop and current are those of the typical corner. The chip draws
-209.21 mW there, of which each partition takes 46.09 mW. Release 2.0
-has a goal of at most 250 mW, against the 293.92 mW of release 1.1.
+210.49 mW there, of which each partition takes 46.18 mW. The goal is at
+most 250 mW, against the 293.92 mW of release 1.1 and the 209.21 mW of
+release 2.0.
 
 The drop analysis is static and resistive, so the drop is linear in the
 current. The drop at 1.25 times the power is therefore 1.25 times the drop
@@ -546,7 +548,7 @@ the top's TopVia2 arrays over its TopMetal1 straps (550 points on ``VDD``,
 594 on ``VSS``), and the top at the core-side pins of its twelve core supply
 pads (16 and 20 points). Each report lists its feed points.
 
-.. list-table:: Static drop at 1.25 times the peak-workload power, of 1.20 V, runs P11 and T10
+.. list-table:: Static drop at 1.25 times the peak-workload power, of 1.20 V, runs P12 and T11
    :header-rows: 1
    :widths: 14 10 14 12 10 40
 
@@ -558,38 +560,38 @@ pads (16 and 20 points). Each report lists its feed points.
      - Worst place (um)
    * - partition
      - VDD
-     - 1.031 mV
-     - 0.0859%
+     - 1.034 mV
+     - 0.0861%
      - 0.5%
      - ``clkbuf_leaf_75_clk_core`` (1287.82, 559.93)
    * - partition
      - VSS
-     - 0.918 mV
-     - 0.0765%
+     - 0.919 mV
+     - 0.0766%
      - 0.5%
      - ``_28779_`` (965.76, 578.05)
    * - top
      - VDD
-     - 8.307 mV
-     - 0.6923%
+     - 8.328 mV
+     - 0.6940%
      - 1.5%
-     - ``clkbuf_5_1__f__1004_`` (2144.14, 2430.96)
+     - ``clkbuf_5_1__f__1004_`` (2099.50, 2430.99)
    * - top
      - VSS
-     - 8.095 mV
-     - 0.6746%
+     - 8.139 mV
+     - 0.6782%
      - 1.5%
-     - ``clkbuf_5_1__f__1004_`` (2144.14, 2434.03)
+     - ``boundary_diode_153`` (2095.92, 2434.32)
    * - chip
      - VDD
-     - 9.339 mV
-     - 0.7782%
+     - 9.361 mV
+     - 0.7801%
      - 2.0%
      - the top's worst point with the partition's added
    * - chip
      - VSS
-     - 9.013 mV
-     - 0.7510%
+     - 9.057 mV
+     - 0.7548%
      - 2.0%
      - the same
 
@@ -597,7 +599,7 @@ The chip's figure adds the partition's worst drop from its feed points to the
 top's worst drop. That bounds the drop at any cell, because no feed point of
 a partition lies lower than the top's worst point.
 
-Release 2.0 also has goals below these limits: a top drop of at most 0.9% on
+Releases 2.0 and 2.1 also have goals below these limits: a top drop of at most 0.9% on
 each rail at the workload's power, which is 1.125% at 1.25 times, and a chip
 drop of at most 1.4% on each rail at 1.25 times.
 
@@ -606,7 +608,7 @@ vias, against 70% of ``DCCURRENTDENSITY`` in the kit's technology LEF. The
 table gives the worst item of each layer over both rails, as a share of that
 70%. The reports give the rail, the density and the place of each.
 
-.. list-table:: Current density at 1.25 times the peak-workload power, runs P11 and T10
+.. list-table:: Current density at 1.25 times the peak-workload power, runs P12 and T11
    :header-rows: 1
    :widths: 20 40 40
 
@@ -615,7 +617,7 @@ table gives the worst item of each layer over both rails, as a share of that
      - Top
    * - Metal1
      - 22.5% (VDD)
-     - 54.0% (VDD)
+     - 54.3% (VDD)
    * - Via1 to Via4
      - 4.0% (VDD)
      - 8.3% (VDD)
@@ -626,17 +628,17 @@ table gives the worst item of each layer over both rails, as a share of that
      - 0.0% (VDD)
      - 6.6% (VDD)
    * - TopVia1
-     - 2.9% (VDD)
-     - 11.8% (VDD)
+     - 2.8% (VDD)
+     - 11.9% (VDD)
    * - TopMetal1
      - 0.5% (VDD)
-     - 35.9% (VSS)
+     - 36.2% (VSS)
    * - TopVia2
      -
-     - 29.0% (VSS)
+     - 29.2% (VSS)
    * - TopMetal2
      -
-     - 20.5% (VDD)
+     - 20.6% (VDD)
 
 The supply pins of standard cells and pads are the cells' own metal and are
 listed in the reports but not judged. The top's figures include the current

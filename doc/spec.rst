@@ -43,7 +43,8 @@ instance is ``u_macro``. The register decode is ``u_regs`` and the memory BIST
 controller ``u_bist``. All units and macros are at full size from the first
 synthesis. Each level has a sign-off configuration
 (``signoff/tiller_trk.toml`` and ``signoff/trk_partition.toml``), which
-includes the locked limits of that level and the goals of release 2.0.
+includes the locked limits of that level and the goals of releases 2.0 and
+2.1.
 
 Clock muxes, clock gates, synchronizers, pads and SRAMs stand behind wrapper
 modules, so that synthesis keeps them and the rest of the RTL holds no kit
@@ -593,7 +594,9 @@ that area, the trees behind the clock gates and the ECO stage included. The
 floorplan gives the core as many rows as bring (1.269 x 0.607 + 0.297) mm²
 to 63.5%, the middle of the band of 63% to 64% that the routed block must
 reach: 341 rows, an outline of 1310.40 x 1296.54 um (1.699 mm²). The routed
-block reaches 63.11% (run P11).
+block reached 63.11% in release 2.0 (run P11) and reaches 63.48% in release
+2.1 (run P12), whose ECO stage sizes no cell down. Both lie in the band, so
+the outline stays.
 
 Macros and pins
 ~~~~~~~~~~~~~~~
@@ -900,32 +903,31 @@ each partition counts with the power of its own whole run.
      - Registers
      - SRAMs
    * - partition
-     - 46.09 mW
-     - 9.77 mW
+     - 46.18 mW
+     - 9.76 mW
      - 26.50 mW
      - 0.35 mW
    * - top, own cells
-     - 24.85 mW
-     - 5.04 mW
-     - 12.40 mW
+     - 25.78 mW
+     - 5.99 mW
+     - 12.43 mW
      -
    * - chip
-     - 209.2 mW
+     - 210.5 mW
      -
      -
      -
 
-The totals come from the sign-off runs P11 and T10, and the split from
-``make power-split`` on the same runs. T10 failed only its record check,
-because the new goal figure ``chip_drop_pct`` was not yet recorded. After it
-was recorded, the whole top sign-off was run again with the release bars on
-the same build as run T10b, which passed with the same figures, and the
-hand-off was built from T10b. Release 2.0 has a goal of at most
-250 mW for the chip. Release 1.1 drew 293.9 mW, 65.95 mW in each partition
-and 30.1 mW in the top's own cells.
+The totals come from the sign-off runs P12 and T11 of release 2.1, and the
+split from ``make power-split`` on the same runs. The goal is at most
+250 mW for the chip, within 5 mW of release 2.0's 209.2 mW. The top's own
+cells draw 0.93 mW more than in 2.0 (T10, 24.85 mW), almost all of it in the
+clock tree, which came out with larger buffers on the top's new placement.
+Release 1.1 drew 293.9 mW, 65.95 mW in each partition and 30.1 mW in the
+top's own cells.
 
-At 1.20 V the chip draws 174 mA, and 218 mA at 1.25 times,
-about 36 mA for each core supply pad.
+At 1.20 V the chip draws 175 mA, and 219 mA at 1.25 times,
+about 37 mA for each core supply pad.
 
 Feed points
 ~~~~~~~~~~~
@@ -980,31 +982,31 @@ Results
      - ``_28779_`` (965.76, 578.05)
    * - top
      - VDD
-     - 0.554%
+     - 0.555%
      - 1.2%
      - 0.9%
-     - ``clkbuf_5_1__f__1004_`` (2144.14, 2430.96)
+     - ``clkbuf_5_1__f__1004_`` (2099.50, 2430.99)
    * - top
      - VSS
-     - 0.540%
+     - 0.543%
      - 1.2%
      - 0.9%
-     - ``clkbuf_5_1__f__1004_`` (2144.14, 2434.03)
+     - ``boundary_diode_153`` (2095.92, 2434.32)
    * - chip, at 1.25 times
      - VDD
-     - 0.778%
+     - 0.780%
      - 2.0%
      - 1.4%
      - the top's worst point with the partition's added
    * - chip, at 1.25 times
      - VSS
-     - 0.751%
+     - 0.755%
      - 2.0%
      - 1.4%
      - the same
 
 The partition and top rows are at peak power, from the sign-off runs
-P11 and T10. The chip rows add the partition's worst drop to the top's and
+P12 and T11. The chip rows add the partition's worst drop to the top's and
 scale the sum by 1.25.
 
 The supply current density check (``make current-density-partition`` and
@@ -1029,7 +1031,7 @@ them between its TopMetal2 straps.
      - 22.5%
    * - top
      - VDD Metal1, 0.44 um wide, (2086.00, 381.78) to (2120.56, 381.78)
-     - 54.0%
+     - 54.3%
 
 Timing budgets
 --------------
@@ -1050,9 +1052,10 @@ stands in at the fast corner.
    * - hold
      - slow and fast corners with OCV, 50 ps uncertainty
    * - metal fill
-     - at least +0.15 ns of functional setup slack at the slow corner, at
-       each level and flat, and hold slack of at least 0 at the fast corner
-       in both modes (goals of release 2.0)
+     - with the fill counted as grounded metal at sign-off's capacitance
+       scaling, at least +0.15 ns of functional setup slack at the slow
+       corner, at each level and flat, shift setup of at least 0, and hold
+       of at least 0 in both modes (goals of release 2.1)
    * - placed slack
      - within 5% of the period (0.33 ns) at the first placement, with scan
        flops, clock gates, OCV and uncertainty
@@ -1084,10 +1087,13 @@ stands in at the fast corner.
 
 Metal fill
    The sign-off parasitics leave out the metal fill, which is added to the
-   GDS after routing. Counted as grounded metal, the fill of release 1.1
-   cost at most 0.131 ns of functional setup at the slow corner (Tiller-TRK
-   hand-off, section Metal fill in the parasitics), so the layouts keep
-   0.15 ns of setup slack for it.
+   GDS after routing. ``make fill-parasitics`` counts it as grounded metal,
+   an upper bound, at sign-off's capacitance scaling and holds the layouts
+   to the budget above. In release 2.1 it costs at most 0.208 ns of
+   functional setup at the slow corner, in the partition (Tiller-TRK
+   hand-off, section Metal fill in the parasitics). The ECO stage of each
+   level repairs setup with the fill of its routed layout counted, so the
+   budget holds on the filled layout.
 
 SRAM read
    A period of 6.578 ns less 200 ps of uncertainty leaves 6.378 ns, and the
@@ -1160,51 +1166,55 @@ Post-route ECO stage
 
 Each level ends its layout with an ECO stage on the routed database, between
 routing and the finish stage, which reads its result
-(``flow/trk_partition/eco.tcl`` and ``flow/tiller_trk/eco.tcl``). The stage
-extracts the routed block with the kit's rules and scales the capacitance by
-1.12 for the slow corner and 0.88 for the fast corner, as sign-off does, so
-that its slack, slews and loads match those of sign-off. The partition is
-timed in functional mode with ``scan_en`` free, and the top in both modes.
-The stage then takes these steps:
+(``flow/trk_partition/eco.tcl`` and ``flow/tiller_trk/eco.tcl``, procedures
+in ``flow/lib/eco.tcl``). The stage extracts the routed block with the kit's
+rules and scales the capacitance by 1.12 for the slow corner and 0.88 for
+the fast corner, as sign-off does, so that its slack, slews and loads match
+those of sign-off. The partition is timed in functional mode with
+``scan_en`` free, and the top in both modes. The stage then takes these
+steps:
 
-1. Cells on paths whose setup slack exceeds the recovery margin are sized
-   down.
-2. A buffer is removed when its driver has a setup slack of 1 ns beyond the
-   repair margin, its output has 0.2 ns of hold slack and the joined net
-   stays within the library's fanout limit of 8. Buffers beside ports,
-   SRAMs, partitions and clock cells stay.
-3. Slew, capacitance and fanout are repaired with 12% of each limit in hand,
+1. The metal fill of the routed layout is drawn into the database as wires
+   of one grounded net, and the block is extracted again. Make streams and
+   fills the routed DEF beside the stage as it does the finished one
+   (``routed_fill.txt`` of the partition, ``route_fill.txt`` of the top,
+   with the chip's fill over the partitions up to 20 um inside their
+   edges). The fill net is then taken out, and the timer keeps these
+   parasitics for every net that no repair touches.
+2. Slew, capacitance and fanout are repaired with 12% of each limit in hand,
    then setup to the repair margin and hold to the margins of the routing
-   stage, without moving any cell but the repaired ones.
-4. The new, resized and moved cells are legalized with every other cell
-   locked, every net whose pins changed loses its wires, and the router lays
-   out those nets again.
-5. Antennas, wiring and the router's DRC are checked and the block is
-   extracted again. Steps 3 and 4 repeat for nets over a limit, in at most
-   three rounds.
+   stage, without moving any cell but the repaired ones. No cell is sized
+   down and no buffer is removed.
+3. The new and resized cells are legalized with every other cell locked,
+   every net whose pins changed loses its wires, and the router lays out
+   those nets again, with the clock nets as first nets that give way last.
+4. Antennas, wiring and the router's DRC are checked and the block is
+   extracted again, without fill. Steps 2 and 3 repeat for nets over a
+   limit, in at most three rounds.
 
 The clock network is held throughout. Every clock net, its drivers and its
 sinks are marked dont_touch, so the registers keep their size, and the stage
 fails if a clock net gains or loses a pin. It also fails on a router marker,
 an antenna or wiring fault, or a limit violation that remains after the last
-round.
+round, and on a line of the limit report that it cannot parse.
+``make partition-eco-limit-fault`` plants a slew limit of 1 ps after the
+last round and shows the stage failing on it.
 
-The repair margin is 0.25 ns of setup slack, the 0.15 ns kept for metal fill
-and 0.1 ns for nets that the repairs time on estimated wires and the router
-then lays out with detours. The partition also recovers power down to that
-margin. On trial X5 it ended 0.05 ns under it once routed, which the goal
-still leaves. The top recovers only down to 0.45 ns, because the recovered
-cells get new and longer wires and a trial top with recovery at the repair
-margin ended 0.09 ns under that margin once routed. The slack left at the
-top also serves flat timing, whose paths cross both levels.
+The repair margin is 0.25 ns of setup slack with the fill counted: the
+0.15 ns goal and 0.1 ns for nets that the repairs time on estimated wires
+and the router then lays out with detours. The fill of the routed layout is
+an upper bound, and it differs from the finished layout's only around the
+nets that the stage routes again. Release 2.0's stage also sized cells down
+and removed buffers where slack allowed. That saved no vectorless power and
+took 0.157 ns of the partition's setup with fill (analysis F1), so release
+2.1 dropped it.
 
-The stage compares power by the timer's own estimate, with every input
-toggling in one cycle in ten, to show the change that it makes. Sign-off then
-measures the power of the workload. Each level's ``reports/eco.rpt`` gives
-the cells resized, added and removed, the buffers removed, the nets routed
-again, the rounds, the limit violations left, the clock nets that the router
-rewired, the router markers and antenna violations, and setup WNS, hold WNS
-and power before and after the stage.
+Each level's ``reports/eco.rpt`` gives the cells resized, added and removed,
+the nets routed again, the rounds, the limit violations left, the clock nets
+that the router rewired, the router markers and antenna violations, and
+setup WNS, hold WNS and power before the stage, on the routed layout with
+its fill, and after the stage. Power is the timer's own estimate, with every
+input toggling in one cycle in ten.
 
 Test structure
 --------------

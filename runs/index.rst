@@ -200,6 +200,26 @@ corner with 0.05 ns. Area is standard-cell area without fill.
      - 0
      - 0
      - 765,163 / 280,914
+   * - Y1, Y2
+     - both
+     - 1a17dfe
+     - release 2.1 trials in the working build: ECO stage without recovery, counting the routed layout's fill (record Y1 and Y2); F1 analyses P10 and P11
+     - +0.498 / +0.271 with fill (Y2)
+     - 0
+     - +0.063 / +0.117 with fill (Y2)
+     - 0
+     - 0
+     - 771,441 / 284,064 (Y2)
+   * - P12, T11
+     - both
+     - 1a9fc02
+     - release 2.1: one unbroken make release from a clean clone, SIGNOFF PASS at both levels with the release bars
+     - +0.754 / +0.361
+     - 0
+     - +0.054 / +0.115
+     - 0
+     - 0
+     - 771,441 / 284,064
 
 The first mutant run of the top (M1) and the power, drop and current-density
 runs (W1) have their own records, as do the whole runs P4 and T3, and P5 and T4. The records are in
@@ -211,6 +231,8 @@ first build of the hand-off views, on the layouts of P6 and T5.
 P8 to P9 and T7 to T8 record the release runs of release 1.0, and E1 to E4
 the grid ECO of the top, and P10, T9 and E5 the release run of release 1.1.
 W2 splits the power of release 1.1, X1 to X9 record the trials of release
-2.0, and P11 and T10 its release run.
+2.0, and P11 and T10 its release run. F1 analyses what the metal fill costs
+the setup paths of releases 1.1 and 2.0, Y1 and Y2 record the trials of
+release 2.1, and P12 and T11 its release run.
 The ECO's runs judge the configuration
 ``tiller_trk_eco`` on the ECO's database, whose cell area is the top's.

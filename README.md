@@ -9,49 +9,48 @@ front end, the beamformer and the SPI slave.
 
 ![Tiller-TRK top after routing](doc/img/tiller_trk.png)
 
-This is release 2.0, commit 881b441, built from b0feaae (runs P11, T10 and
-T10b); the commits between change only records, documents, the picture
-window of `make doc-images` and the power split's line tag. It recovers power
-at the peak workload: the chip draws 209.2 mW at the typical corner over
-the tracking window, against 293.9 mW in release 1.1 and the 250 mW goal of
-this release. The function is unchanged and held by the locked testbench.
+This is release 2.1, built by one `make release` from a clean clone of
+commit 1a9fc02 (runs P12 and T11). The commits after it change only records,
+documents, pictures, the tool notes and the trial target `make
+clock-hold-trial`. It restores the setup margin that the metal fill takes.
+With the fill counted as grounded metal at sign-off's capacitance scaling,
+functional setup at the slow corner is +0.498 ns in the partition, +0.271 ns
+at the top and +0.271 ns flat, against -0.088, +0.078 and +0.007 ns on the
+2.0 layouts and the goal of +0.15 ns. The chip draws 210.5 mW at the typical
+corner over the tracking window (209.2 mW in 2.0, goal 250 mW). The RTL is
+that of 2.0, and the function is held by the locked testbench.
 
-- The power split W2 (`runs/w2_power_split.rst`) found 38% of the
-  partition's power in registers that hold their value on the free clock,
-  most of them the channel configuration.
-- The RTL puts those banks behind latch clock gates, with `scan_en` as the
-  test enable, at both levels, and selects each channel's beam byte before
-  its register. The changes and their reasons are listed under RTL freeze
-  below.
-- Each level ends with a post-route ECO stage (`flow/<block>/eco.tcl`) that
-  recovers power where slack allows and mends timing and electrical limits
-  before the finish.
-- Both levels are laid out again. The partition's outline follows the 63%
-  utilization, the die follows the partitions, and the top's grid stage now
-  builds the margin straps, stub joints and arm straps that release 1.1
-  added by a metal-only ECO. That ECO is retired from `make signoff`.
+- Analysis F1 (`runs/f1_fill_paths.rst`) split the 2.0 partition's fill
+  cost of 0.366 ns into the 0.181 ns that the fill cost in 1.1, 0.028 ns
+  from the lower outline and denser routing, and 0.157 ns from the ECO
+  stage's downsizing of the reset recovery chains. The chip's fill over the
+  partitions costs nothing.
+- The ECO stage of each level no longer sizes cells down or removes
+  buffers, and it repairs setup with the fill of its routed layout drawn
+  into the database (trials Y1 and Y2, `runs/y1_y2_fill_timing.rst`).
+- `make fill-parasitics` times every level and the flat chip at sign-off's
+  scaling and fails below +0.15 ns of functional setup with fill. Its fault
+  target fails on a layout whose worst paths were sized down.
+- The outline and die are those of 2.0: the routed partition with the
+  repairs in place fills 63.5% of its outline, the middle of the band.
 
-`make release` ran from a clean clone with an empty build folder:
-SIGNOFF PASS at `trk_partition` (P11, 31 passed) with the release bars and
-the locked limits and bench compared, and every own check, deliberate fault,
-power report and the power split passed. The top's whole run (T10) passed
-every check but its record, which lacked the new goal figure
-`chip_drop_pct`. With that figure recorded (881b441), the top's whole
-sign-off ran again with the release bars on the same build (T10b): SIGNOFF
-PASS at `tiller_trk` (32 passed, every goal met), and the hand-off steps,
-which had stopped on T10's verdict, then passed against it. The release is
-therefore signed off, though not in one unbroken `make release`.
-`signoff/pending` is empty. The records are `runs/w2_power_split.rst`,
-`runs/x1_x9_power_recovery.rst` and `runs/p11_t10_release.rst`.
+`make release RUN_NAME=P12-T11` passed in one unbroken run, from an empty
+build folder: SIGNOFF PASS at `trk_partition` (P12) and `tiller_trk` (T11)
+with the release bars and the locked limits and bench compared, and every
+own check, deliberate fault, hand-off view, power report and the power split
+passed. `signoff/pending` is empty. The record is
+`runs/p12_t11_release.rst`.
 
-Release 1.1 (commit 0e5c8b9, runs P10, T9 and E5, with the grid ECO and its
-configuration `signoff/tiller_trk_eco.toml`) and release 1.0 (commit a656013)
-stay buildable from their commits.
+Release 2.0 (commit 881b441, runs P11, T10 and T10b), release 1.1 (commit
+0e5c8b9, runs P10, T9 and E5, with the grid ECO and its configuration
+`signoff/tiller_trk_eco.toml`) and release 1.0 (commit a656013) stay
+buildable from their commits.
 
 ## RTL freeze
 
-The RTL of release 2.0 is frozen at commit 622198f. Each change has its
-reason in a line of W2 or in a failing check:
+The RTL of releases 2.0 and 2.1 is frozen at commit 622198f. Release 2.1
+changes no RTL. Each change of 2.0 has its reason in a line of W2 or in a
+failing check:
 
 | Change | Commits | Reason |
 |---|---|---|
@@ -71,43 +70,47 @@ release 2.0 section (G1 to G9).
 
 | Target | Specification or goal | Measured | Run |
 |---|---|---|---|
-| Core clock | 6.578 ns (152 MHz) | 6.578 ns at both levels | P11, T10 |
-| Power, workload, typical, chip | goal at most 250 mW (release 1.1: 293.9 mW; planned 200 mW) | 209.2 mW: partition 46.09 mW (P10 65.95), top's own cells 24.85 mW (E5 30.1) | P11, T10 |
-| Partition setup WNS, func, slow | goal at least +0.15 ns | +0.266 ns | P11 |
-| Partition hold WNS, func, fast | at least 0 | +0.048 ns | P11 |
-| Partition shift setup / hold | at least 0 | +19.103 / +0.048 ns | P11 |
-| Top setup WNS, func, slow | goal at least +0.15 ns | +0.256 ns | T10 |
-| Top hold WNS, func, fast | at least 0 | +0.129 ns | T10 |
-| Top shift setup / hold | at least 0 | +2.802 / +0.129 ns | T10 |
-| Flat setup / hold, func (slow / fast) | setup at least +0.15 ns, hold at least 0 | +0.379 / +0.103 ns | `make flat-timing`, P11 and T10 layouts |
-| Flat setup / hold, shift (slow / fast) | at least 0 | +1.952 / +0.103 ns | `make flat-timing`, P11 and T10 layouts |
-| Port registers across the boundary (R11) | within 0.2 ns | 0.168 ns (flat, slow) | `make flat-timing`, P11 and T10 layouts |
-| Partition utilization, routed | 63% (band 63.0 to 64.0%) | 63.11% | P11, `make partition-check-floorplan` |
-| Plain channel between partitions | at most 50 um | 41.6 um | T10, `make top-check-floorplan` |
-| Partition cells | 27,000 planned, 54,000 allowed | 31,004 synthesized | P11 |
-| Top cells of its own | 26,000 planned | 12,633 synthesized | T10 |
-| Partition outline, die area goal | at most 1,778,300 um2 | 1310.40 x 1296.54 um (1,698,986 um2) | P11 |
-| Die, die area goal | at most 13,925,000 um2 | 3881.28 x 3466.26 um (13,453,526 um2), core 3161.28 x 2740.50 um | T10 |
-| DRC and LVS, partition | clean | clean on the filled layout | P11 |
-| DRC and LVS, top | clean | clean, with fill and seal ring | T10 |
-| Static IR drop, partition | 0.4% | VDD 0.069%, VSS 0.061% | P11 |
-| Static IR drop, top | 1.2%, goal 0.9% | VDD 0.554%, VSS 0.540% | T10 |
-| Static IR drop, chip, at 1.25 times | 2%, goal 1.4% | VDD 0.78%, VSS 0.75% | `make power-reports`, P11 and T10 |
-| Current density at 1.25 times, worst item | under 100% of 70% of the LEF limit | partition 22.5% (VDD Metal1), top 54.0% (VDD Metal1 rail in the south margin where a stub feeds the western arm strap) | `make current-density-partition`, `make current-density-top`, P11 and T10 |
-| TopMetal1 straps without a TopMetal2 strap of their net | none | none of 213 on VDD and 214 on VSS | `make top-check-straps`, T10 |
-| Epoch strobe to dump registers | 4 stages, all channels | 24 of 24 channels in the routed netlists | `make epoch-top`, P11 and T10 |
-| Scan shift, top | every chain, no reset active or free | chains of 10,759, 10,764 and 10,760 flops, 3 lockup latches each, spi_cs_n high | `make scan-shift-top`, P11 and T10 |
-| Equivalence with the RTL | proved | partition and top final netlists | `make partition-equiv`, `make top-equiv`, P11 and T10 |
-| Memory BIST on the final netlists | passes, fault fails | passes on the top's and the partition's final netlists together (783 checks) | `make chip-bist`, P11 and T10 |
-| Throughput | 24 samples per core cycle | 24.000 in the workload run | bench `test=workload`, P11 and T10 |
-| Coverage, lines and branches | 90% | partition 100% / 100%, top 100% / 99.76% | P11, T10 |
-| Mutants, all / control | 26 of 30 / 14 of 20 | top 29 / 18, partition 28 / 15 | P11, T10 |
-| ECO stage, partition | power recovered where slack allows | 1,036 cells resized, 121 added, 428 removed, 2,470 nets rerouted; setup +0.707 to +0.278 ns and vectorless power 107.0 mW before and after, by the stage's own timing | P11 build, `reports/eco.rpt` |
-| ECO stage, top | power recovered where slack allows | 73 cells resized, 478 added, 316 removed, 923 nets rerouted; setup +0.577 to +0.287 ns, vectorless power 83.6 mW before and after | T10 build, `reports/eco.rpt` |
+| Core clock | 6.578 ns (152 MHz) | 6.578 ns at both levels | P12, T11 |
+| Power, workload, typical, chip | goal at most 250 mW, within 5 mW of 2.0's 209.2 mW | 210.5 mW: partition 46.18 mW (P11 46.09), top's own cells 25.78 mW (T10 24.85) | P12, T11 |
+| Partition setup WNS, func, slow | goal at least +0.15 ns | +0.754 ns | P12 |
+| Partition hold WNS, func, fast | at least 0 | +0.054 ns | P12 |
+| Partition shift setup / hold | at least 0 | +19.378 / +0.054 ns | P12 |
+| Top setup WNS, func, slow | goal at least +0.15 ns | +0.361 ns | T11 |
+| Top hold WNS, func, fast | at least 0 | +0.115 ns | T11 |
+| Top shift setup / hold | at least 0 | +2.605 / +0.115 ns | T11 |
+| Flat setup / hold, func (slow / fast) | setup at least +0.15 ns, hold at least 0 | +0.344 / +0.104 ns | `make flat-timing`, P12 and T11 layouts |
+| Flat setup / hold, shift (slow / fast) | at least 0 | +2.396 / +0.104 ns | `make flat-timing`, P12 and T11 layouts |
+| Setup with fill, func, slow: partition / top / flat | goal at least +0.15 ns each | +0.498 / +0.271 / +0.271 ns | `make fill-parasitics`, P12 and T11 layouts |
+| Setup with fill, shift, slow: partition / top / flat | at least 0 | +19.015 / +2.278 / +2.229 ns | `make fill-parasitics`, P12 and T11 layouts |
+| Hold with fill, fast, both modes: partition / top / flat | at least 0 | +0.063 / +0.117 / +0.104 ns | `make fill-parasitics`, P12 and T11 layouts |
+| Port registers across the boundary (R11) | within 0.2 ns | 0.164 ns (flat, slow) | `make flat-timing`, P12 and T11 layouts |
+| Partition utilization, routed | 63% (band 63.0 to 64.0%) | 63.48% | P12, `make partition-check-floorplan` |
+| Plain channel between partitions | at most 50 um | 41.6 um | T11, `make top-check-floorplan` |
+| Partition cells | 27,000 planned, 54,000 allowed | 31,004 synthesized | P12 |
+| Top cells of its own | 26,000 planned | 12,633 synthesized | T11 |
+| Partition outline, die area goal | at most 1,778,300 um2 | 1310.40 x 1296.54 um (1,698,986 um2) | P12 |
+| Die, die area goal | at most 13,925,000 um2 | 3881.28 x 3466.26 um (13,453,526 um2), core 3161.28 x 2740.50 um | T11 |
+| DRC and LVS, partition | clean | clean on the filled layout | P12 |
+| DRC and LVS, top | clean | clean, with fill and seal ring | T11 |
+| Static IR drop, partition | 0.4% | VDD 0.069%, VSS 0.061% | P12 |
+| Static IR drop, top | 1.2%, goal 0.9% | VDD 0.555%, VSS 0.543% | T11 |
+| Static IR drop, chip, at 1.25 times | 2%, goal 1.4% | VDD 0.780%, VSS 0.755% | `make power-reports`, P12 and T11 |
+| Current density at 1.25 times, worst item | under 100% of 70% of the LEF limit | partition 22.5% (VDD Metal1), top 54.3% (VDD Metal1 rail in the south margin) | `make current-density-partition`, `make current-density-top`, P12 and T11 |
+| TopMetal1 straps without a TopMetal2 strap of their net | none | none of 213 on VDD and 214 on VSS | `make top-check-straps`, T11 |
+| Epoch strobe to dump registers | 4 stages, all channels | 24 of 24 channels in the routed netlists | `make epoch-top`, P12 and T11 |
+| Scan shift, top | every chain, no reset active or free | chains of 10,761, 10,762 and 10,760 flops, 3 lockup latches each, spi_cs_n high | `make scan-shift-top`, P12 and T11 |
+| Equivalence with the RTL | proved | partition and top final netlists | `make partition-equiv`, `make top-equiv`, P12 and T11 |
+| Memory BIST on the final netlists | passes, fault fails | passes on the top's and the partition's final netlists together (783 checks) | `make chip-bist`, P12 and T11 |
+| Throughput | 24 samples per core cycle | 24.000 in the workload run | bench `test=workload`, P12 and T11 |
+| Coverage, lines and branches | 90% | partition 100% / 100%, top 100% / 99.76% | P12, T11 |
+| Mutants, all / control | 26 of 30 / 14 of 20 | top 29 / 18, partition 28 / 15 | P12, T11 |
+| ECO stage, partition | repairs with the routed fill counted, sizes nothing down | 12 cells resized, 42 added, 0 removed, 102 nets rerouted; setup +0.707 ns before, +0.498 ns with the routed fill, +0.707 ns after; 1 clock net rewired | P12 build, `reports/eco.rpt` |
+| ECO stage, top | repairs with the routed fill counted, sizes nothing down | 29 cells resized, 198 added, 0 removed, 413 nets rerouted; setup +0.071 ns before, -0.008 ns with the routed fill, +0.344 ns after; 2 clock nets rewired | T11 build, `reports/eco.rpt` |
 
 Every figure is taken from the sign-off report or the check log of the run
 that its row names. The records in `runs/` give the reports' lines behind
-the figures, and `runs/p11_t10_release.rst` the table against release 1.1.
+the figures, and `runs/p12_t11_release.rst` the table against releases 2.0
+and 1.1.
 `doc/handoff.rst` gives the hand-off's own comparisons: the chip's timing
 views against flat timing and what metal fill costs in the parasitics.
 
@@ -133,14 +136,20 @@ The flow targets build each level from its RTL, stage by stage, under
     make partition-final      # synthesis to routed database, ECO stage, GDS and views
     make top                  # the chip top to GDS with seal ring and fill
     make signoff              # both levels rebuilt, the whole sign-off runs and every own check
-    make release              # the same with the sign-off command's release bars
+    make release RUN_NAME=P12-T11   # the same with the sign-off command's release bars, naming its runs
     make handoff              # the hand-off views of the last make signoff build
     make power-reports        # drop and current density at 1.25 times the workload's power
     make power-split          # power by unit, group and register class from both sign-off runs
+    make fill-parasitics      # timing with the metal fill counted, at each level and flat
+    make clock-hold-trial     # trial C1: the ECO stages with the moved clock wires put back
     make doc-images           # the pictures in doc/img
 
 Each stage reruns only when the content of its inputs changes. The ECO
-stage of each level writes `build/<level>/reports/eco.rpt`.
+stage of each level writes `build/<level>/reports/eco.rpt`. The own checks
+read the layouts as they stand and never rebuild them: after a new layout,
+write its netlists again (`make build/trk_partition/final.v
+build/tiller_trk/final.v`) before `make flat-timing` or `make
+fill-parasitics`.
 
 The project needs the installed sign-off command `signoff`, which judges each
 level against `signoff/NAME.toml` and the locked limits beside it:
@@ -153,7 +162,7 @@ place-and-route, simulation and equivalence tools, their versions and the
 step that each runs are described in `tools/README.rst`. `.ci/run` is what
 continuous integration runs: the bench, coverage and mutants, both levels
 through GDS with their sign-off flow checks, and the own checks that need
-no drop run. Drop, DRC, LVS, current density, the hand-off and the power
+no drop run, the fill parasitics check among them. Drop, DRC, LVS, current density, the hand-off and the power
 split run only under `make signoff`, because they would take CI past its
 half hour.
 
@@ -179,15 +188,20 @@ half hour.
   layout before the last two RTL changes), since a run of the top cannot
   read the partition's report. `make power-reports` adds the two levels
   rail by rail from both runs of the release.
-- The ECO stage recovers little power. Registers and the clock network,
-  which it must hold, draw most of each level's power, and it sizes down
-  only logic and buffers: in the release build the vectorless power of neither level moved at the 0.1 mW that the stage reports (107.0 and 83.6 mW), while it took setup from +0.707 to +0.278 ns at the partition and from +0.577 to +0.287 ns at the top. It spends setup slack to do
-  so, and the partition ends below its own 0.25 ns margin once routed
-  (trial X5, 0.05 ns under), above the 0.15 ns goal. The router still
-  moves the wires of a few clock nets that the stage holds (15 and 28 in
-  X9). The stage counts slew, capacitance and fanout violations from the
-  text of the timer's report; no deliberate fault has been planted in that
-  count.
+- The router still moves the wire of one clock net at the partition and two
+  at the top in the ECO stage, each by one jog of 0.96 um, though the clock
+  nets go to it as first nets (15 and 28 in 2.0). Trial C1 put the three
+  wires back and found each shorted on Metal2 to a net that the stage
+  routes again (`runs/y1_y2_fill_timing.rst`).
+- The ECO stage counts the fill of the routed layout, drawn before its
+  repairs, so the fill beside the nets that it routes again differs from
+  the finished layout's. `make fill-parasitics` judges the finished layouts
+  with their own fill.
+- The top's clock tree draws 0.95 mW more than in 2.0 (5.93 against
+  4.98 mW), so the chip draws 1.3 mW more. The tree is built anew on the
+  new placement and came out with larger buffers (329 `sg13g2_buf_8` and
+  102 `sg13g2_buf_16`, against 62 and 44). The ECO stage changes no clock
+  cell.
 - The SRAM word register of each channel (`mem_dout_q`, 1.1 mW a partition
   in W2) stays on the free clock, since the memory BIST compares it and a
   gate would need the BIST's access strobe too.
@@ -202,19 +216,17 @@ half hour.
 - `N_CHANNELS` stays at 6. Five channels would come nearer the planned
   27,000 cells but would give 20 channels, below the 24 of the specification.
 - The signed-off parasitics leave out the metal fill, since extraction reads
-  the DEF and the fill is added to the GDS. `make fill-parasitics` counts the
-  fill as grounded metal, an upper bound: at the partition it costs up to 0.332 ns of functional setup (finish-stage
-  timing 0.367 to 0.035 ns, slow corner), more than the 0.15 ns that the hand-off keeps for it
-  and more than the partition's signed-off +0.266 ns. Release 1.1 lost at most 0.117 ns. The
-  ECO stage's downsizing leaves weaker drivers on the paths near the margin, which react more
-  to the fill's capacitance. The top loses at most 0.075 ns and flat timing 0.188 ns (func) and
-  0.144 ns (shift), and no hold is lost beyond 0.026 ns. The check itself, which holds the
-  filled layout to zero slack by this bound, passes (`make fill-parasitics`, P11 and T10).
+  the DEF and the fill is added to the GDS. `make fill-parasitics` counts
+  the fill as grounded metal at sign-off's scaling, an upper bound, and
+  holds functional setup with it to +0.15 ns. Fill costs up to 0.208 ns of
+  functional setup in the partition and 0.366 ns of shift setup there.
 - The partition is not held to the density rules alone, since it has no
   TopMetal2. The top's DRC checks density over the whole die.
-- The hand-off of release 2.0 was built from the top's second run T10b in
-  the release clone without `HANDOFF_RUN`, so its two manifests name the run
-  `build` rather than P11 and T10b.
+- The hand-off of release 2.0 names its run `build` in both manifests. Since
+  2.1, `make release` needs `RUN_NAME`, and the manifests name it.
+- CI (`.ci/run`) was not run as a whole before landing. Its flow lane, with
+  the fill check and the new faults, ran step by step in a clean clone with
+  an empty HOME and passed. The function and partition lanes did not change.
 - A few small pass-and-fail counters repeat across the project's check
   scripts, which run on their own and share no module.
 - The project's own checks (flat timing, current density, strap joints,
