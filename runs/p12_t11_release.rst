@@ -279,10 +279,9 @@ Not run or not met
   (``runs/y1_y2_fill_timing.rst``).
 - The ECO stage counts the routed layout's fill, which differs from the
   finished layout's around the nets that it routes again.
-- CI itself (``.ci/run``) was not run before landing. Its flow lane, with
-  the fill check and the three new faults, ran step by step in a clean
-  clone of bde3090 with an empty HOME, and every step passed, ``make
-  fill-parasitics`` in 155 s and the faults in 543 s. The function and
-  partition lanes are unchanged from 2.0 and were not run.
+- CI (``.ci/run``) ran after the release on a clean clone of 2cacce3 with
+  an empty HOME: 28 passed, 0 failed, ``make fill-parasitics`` in 140 s and
+  the faults in 520 s, in 30 minutes 5 s of wall time, at the edge of its
+  half hour.
 - The bench's surviving mutants are those of 2.0 and stay listed in the
   README. The IO supply nets are not analysed, as before.

@@ -224,9 +224,10 @@ half hour.
   TopMetal2. The top's DRC checks density over the whole die.
 - The hand-off of release 2.0 names its run `build` in both manifests. Since
   2.1, `make release` needs `RUN_NAME`, and the manifests name it.
-- CI (`.ci/run`) was not run as a whole before landing. Its flow lane, with
-  the fill check and the new faults, ran step by step in a clean clone with
-  an empty HOME and passed. The function and partition lanes did not change.
+- CI (`.ci/run`) on a clean clone of 2cacce3 with an empty HOME passed all
+  28 steps, but took 30 minutes 5 s on this machine, since its flow lane now
+  holds the fill check (140 s) and three more faults. That is at the edge of
+  the half hour that CI is meant to keep.
 - A few small pass-and-fail counters repeat across the project's check
   scripts, which run on their own and share no module.
 - The project's own checks (flat timing, current density, strap joints,
