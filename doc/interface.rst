@@ -176,8 +176,18 @@ address ``(SEC_BASE + j) mod 8192``. ``CODE_FREQ`` is below ``2**30``, so the
 code runs at most a quarter chip each slot and at most one tick happens in a
 slot.
 
-Each 24-bit integrator wraps modulo ``2**24``. The largest product is 70, so a
-full-scale coherent input can wrap an integrator after about 120,000 slots.
+Each 24-bit integrator wraps modulo ``2**24``. The largest product that one
+slot can add is ``7 * (|cos[i]| + |sin[i]|)``, which is 56 at the table
+indices 0, 3, 4, 7, 8, 11, 12 and 15 and 70 at the others. A started channel
+with ``CARRIER_FREQ`` 0 stays at index 0, where a full-scale coherent input
+(beam samples of (7, 7) and a constant code) adds ``7 * 7 + 7 * 1`` = 56 to each
+I integrator in every slot. The integrator then wraps in the 149,797th slot of
+an integration, since 56 * 149,797 = 8,388,632 exceeds ``2**23 - 1`` and
+56 * 149,796 = 8,388,576 does not. Samples of (-7, -7) wrap it below ``-2**23``
+in the same slot. A product of 70 holds only at the indices where the table
+reaches it. An input that adds 70 in every slot, which needs the carrier phase
+to stay at one of those indices, wraps an integrator after about 120,000 slots
+(119,838). ``WRAP`` shows a wrap in the dumps (section Epochs and dumps).
 
 Epochs and dumps
 ----------------
@@ -185,10 +195,24 @@ Epochs and dumps
 The timebase counts ``EPOCH_LENGTH + 1`` core cycles for each epoch. At each
 epoch every channel copies its integrators, its sample count and its phases to
 the dump registers, in the same core cycle in all 24 channels, and the
-integrators restart with the next slot. The dump made at the ``e``-th epoch
-after reset carries ``e mod 256`` in bits 31:24 of every dump word, so you can
-see when a read of several dumps straddles an epoch. ``EPOCH_COUNT`` at the
-top and in each partition reads the same number.
+integrators restart with the next slot. An integration therefore holds
+``EPOCH_LENGTH + 1`` slots (149,797 for an ``EPOCH_LENGTH`` of 149,796), and
+more across a write of ``EPOCH_LENGTH``, which restarts the count. The
+dump made at the ``e``-th epoch after reset carries ``e mod 256`` in bits 31:24
+of every dump word but ``CARRIER_PHASE`` and ``CODE_PHASE``, so you can see
+when a read of several dumps straddles an epoch. ``EPOCH_COUNT`` at the top
+and in each partition reads the same number.
+
+``WRAP`` (bit 0 of ``DUMP_STATUS``) is 1 in a dump when at least one addition
+to any of the channel's ten integrators, in the integration that this dump
+closes, had an exact result outside the signed 24-bit range (``-2**23`` to
+``2**23 - 1``). That integration is the slots whose sums the dump takes, from
+the slot after the previous dump (or the channel's start) up to and including
+the last slot of the epoch. An invalid sample adds nothing and cannot set
+``WRAP``. ``WRAP`` is copied to the dump in the same core cycle as the
+integrators and restarts with them, so it belongs to the sums of the same dump.
+A channel that is not running dumps ``WRAP`` = 0. Chip reset and the
+channel's ``CHANNEL_RESET`` clear it with the other dump registers.
 
 ``irq`` (when ``IRQ_ENABLE`` is 1) and ``epoch`` go high at each epoch for
 eight core cycles. The dumps are loaded four core cycles after the timebase
@@ -235,7 +259,8 @@ Register map
 Addresses are 16-bit word addresses. Each register is 32 bits, and bits not
 listed read 0 and ignore writes. Unlisted registers inside a partition (common
 or channel) read 0 and ignore writes without an error. A write returns zero
-read data.
+read data. Channel register 0x2E (``DUMP_STATUS``) exists from release 2.2. In
+releases 1.0 to 2.1 it is unlisted and reads 0.
 
 =================== =====================================================
 Address             Target
@@ -255,7 +280,7 @@ Top registers
 ========= ================ ====== ========== =================================================
 Address   Name             Access Reset      Bits
 ========= ================ ====== ========== =================================================
-0x0000    ``ID``           RO     0x54524B01 chip identifier
+0x0000    ``ID``           RO     0x54524B02 31:8 chip identifier, 7:0 chip revision
 0x0001    ``CONTROL``      RW     0x00000001 0 ``FE_RESET``, 1 ``IRQ_ENABLE``
 0x0002    ``STATUS``       RO/W1C 0          0 ``FIFO_OVERFLOW``, 1 ``FIFO_UNDERFLOW``,
                                              2 ``ADDR_ERROR``, 3 ``FE_RUNNING`` (RO)
@@ -265,6 +290,10 @@ Address   Name             Access Reset      Bits
 0x0006    ``BEAM_SHIFT``   RW     0          ``4k+3:4k`` requantization shift of beam ``k``
 0x0010+   ``WEIGHT``       RW     0          at ``0x0010 + 4k + a``: 15:8 ``wr``, 7:0 ``wi``
 ========= ================ ====== ========== =================================================
+
+The low byte of ``ID`` is the chip revision. It is 0x02 from release 2.2 and
+0x01 in releases 1.0 to 2.1 (``ID`` = 0x54524B01), so you can read it to tell
+whether ``DUMP_STATUS`` exists.
 
 ``FE_RESET`` holds the front end (capture, FIFO, mixer and beamformer pipeline)
 in reset. ``FE_RUNNING`` is 1 while the FIFO is being read, from the start of
@@ -327,6 +356,7 @@ Register  Name               Access Bits
 0x2B      ``CARRIER_PHASE``  RO     ``phi`` at the first slot after the epoch
 0x2C      ``CODE_PHASE``     RO     ``psi`` at the first slot after the epoch
 0x2D      ``CODE_CHIP``      RO     31:24 epoch, 23:16 ``j``, 13:0 ``c``, at the same slot
+0x2E      ``DUMP_STATUS``    RO     31:24 epoch, 0 ``WRAP`` (release 2.2)
 ========= ================== ====== =====================================================
 
 Every channel register resets to 0. A ``CODE_LENGTH``, ``LFSR1_LENGTH`` or

@@ -46,6 +46,15 @@ synthesis. Each level has a sign-off configuration
 includes the locked limits of that level and the goals of releases 2.0 and
 2.1.
 
+Release 2.2 adds the integrator wrap flag (section Channel) and the chip
+revision in ``ID`` (revision byte 0x02). It is a functional ECO on the routed
+databases of release 2.1 (runs P12 and T11), whose RTL, bench, constraints and
+scripts stay as they are. The RTL and bench changes are patches in ``eco/``,
+which make applies to a copy of the sources and test inputs (``make
+wrap-sources``), and the two levels of the change have sign-off
+configurations of their own (``signoff/trk_partition_wrap.toml`` and
+``signoff/tiller_trk_wrap.toml``).
+
 Clock muxes, clock gates, synchronizers, pads and SRAMs stand behind wrapper
 modules, so that synthesis keeps them and the rest of the RTL holds no kit
 cells.
@@ -338,6 +347,18 @@ from the otherwise idle SRAM, and a BOC(1,1) subcarrier modulate the chip. A
 nine-entry delay line gives five taps from very early to very late, and five
 complex correlators feed ten 24-bit integrators. The behaviour is defined slot
 by slot in the Tiller-TRK interface, section Channel processing.
+
+From release 2.2 each correlator flags an addition in which the integrator
+and the term (the sign-extended 8-bit term with the negate carry-in) share a
+sign that the 24-bit sum does not have. That is the case exactly when the
+exact sum lies outside the signed 24-bit range. The channel ORs the flags of
+its five correlators and holds them in a sticky register (``wrapped``) on the
+datapath clock, which the epoch replica clears in the same cycle as the
+integrators. The dump register ``dump_wrap`` takes ``wrapped`` OR the present
+flag on the dump clock, so it includes the last slot of the epoch, whose sum
+the integrators dump but do not keep. ``DUMP_STATUS`` reads it as ``WRAP``
+(Tiller-TRK interface, section Epochs and dumps). The change adds these two
+flops to each channel, one of them on the dump clock.
 
 The datapath runs on a ``trk_clock_gate`` whose test enable is ``scan_en``. It
 is enabled while the channel is armed or running. The configuration words,
