@@ -1,5 +1,6 @@
 # Reference model self-tests
 
+import copy
 import math
 import sys
 from pathlib import Path
@@ -127,6 +128,7 @@ def test_carrier_table():
                 wiped = trk.wipe_off(sample_i, sample_q, index)
                 largest = max(largest, abs(wiped[0]), abs(wiped[1]))
     assert largest == 70
+    assert [trk.largest_product(index) for index in range(16)] == [56, 70, 70, 56] * 4
 
 
 # GPS C/A
@@ -423,6 +425,8 @@ def test_channel_registers():
     channel.write("CONTROL", 0xFFFFFFFF)
     assert channel.read("CONTROL") == 0x7F | trk.CONTROL_ARMED
     assert channel.read(0x11) == 0
+    assert channel.read(0x2E) == 0
+    assert channel.read(0x2F) == 0
     assert channel.read(0x3F) == 0
     channel.write("P_I", 5)
     assert channel.read("P_I") == 0
@@ -449,6 +453,181 @@ def test_integrator_wrap():
     words = run_channel(registers, [trk.pack_beam(-7, 0)] * 10).dump(255)
     assert words["VL_I"] == (255 << 24) | (2**24 - 490)
     assert words["VL_Q"] == (255 << 24) | 70
+
+
+# Wrap flag and chip revision
+
+# Constant code and carrier index 0, so that every slot adds the same product to every integrator
+CONSTANT_INDEX_ZERO = dict(trk.gps_ca(1), LFSR1_OUTPUT=0, LFSR2_OUTPUT=0, CARRIER_FREQ=0)
+FULL_SCALE = trk.pack_beam(7, 7)
+FULL_SCALE_NEGATIVE = trk.pack_beam(-7, -7)
+FULL_SCALE_SLOTS = 149_797
+
+
+def started_channel(registers=CONSTANT_INDEX_ZERO, release=trk.LATEST_RELEASE):
+    channel = trk.Channel(release=release)
+    channel.configure(registers)
+    channel.write("CONTROL", registers.get("CONTROL", 0) | trk.CONTROL_ENABLE)
+    channel.dump(0)
+    return channel
+
+
+def run_slots(channel, word, slots):
+    for _ in range(slots):
+        channel.step(word)
+
+
+def wrapped_channel(release=trk.LATEST_RELEASE):
+    # Preset the integrators one slot short of the wrap of full-scale input, then add that slot
+    channel = started_channel(release=release)
+    channel.integrators = [56 * (FULL_SCALE_SLOTS - 1), 42 * (FULL_SCALE_SLOTS - 1)] * 5
+    channel.step(FULL_SCALE)
+    return channel
+
+
+def wrap_bit(words):
+    return words["DUMP_STATUS"] & trk.DUMP_STATUS_WRAP
+
+
+def check_full_scale(word, product_i, product_q):
+    # Dump a copy one slot before the wrap, then the channel at the wrap
+    channel = started_channel()
+    run_slots(channel, word, FULL_SCALE_SLOTS - 1)
+    before = copy.deepcopy(channel).dump(1)
+    channel.step(word)
+    after = channel.dump(1)
+    print(f"product {product_i}: P_I 0x{before['P_I']:08x} after {FULL_SCALE_SLOTS - 1} slots, "
+          f"0x{after['P_I']:08x} after {FULL_SCALE_SLOTS}, DUMP_STATUS 0x{after['DUMP_STATUS']:08x}")
+
+    for words, slots, wrap in [(before, FULL_SCALE_SLOTS - 1, 0), (after, FULL_SCALE_SLOTS, 1)]:
+        assert words["DUMP_STATUS"] == (1 << 24) | wrap, slots
+        for tap in trk.TAP_NAMES:
+            assert words[tap + "_I"] == (1 << 24) | (product_i * slots) & trk.INTEGRATOR_MASK
+            assert words[tap + "_Q"] == (1 << 24) | (product_q * slots) & trk.INTEGRATOR_MASK
+    assert channel.read("DUMP_STATUS") == after["DUMP_STATUS"]
+
+
+def test_wrap_full_scale():
+    assert trk.largest_product(0) == 7 * 7 + 7 * 1 == 56
+    assert trk.slots_to_wrap(56) == FULL_SCALE_SLOTS
+    assert 56 * (FULL_SCALE_SLOTS - 1) == 8_388_576
+    assert 56 * FULL_SCALE_SLOTS == 8_388_632
+    assert trk.slots_to_wrap(70) == 119_838
+    check_full_scale(FULL_SCALE, 56, 42)
+
+
+def test_wrap_full_scale_negative():
+    assert trk.slots_to_wrap(-56) == FULL_SCALE_SLOTS
+    check_full_scale(FULL_SCALE_NEGATIVE, -56, -42)
+
+
+def test_integrator_addition_bounds():
+    high = 2**23 - 1
+    low = -2**23
+    cases = [
+        (high - 5, 5, high, False), (high - 5, 6, low, True), (high, 0, high, False),
+        (low + 5, -5, low, False), (low + 5, -6, high, True), (low, 0, low, False),
+        (high, -70, high - 70, False), (low, 70, low + 70, False), (-1, 1, 0, False),
+    ]
+    for integrator, term, total, wrapped in cases:
+        assert trk.integrate(integrator & trk.INTEGRATOR_MASK, term) == (total & trk.INTEGRATOR_MASK, wrapped)
+        assert trk.integrate(integrator, term) == (total & trk.INTEGRATOR_MASK, wrapped)
+
+
+def test_wrap_any_integrator():
+    # Preset one integrator at a time so that one slot takes it to 2**23 - 1 or one past it
+    terms = [56, 42] * 5
+    for index, term in enumerate(terms):
+        for margin, wrap in [(0, 0), (1, 1)]:
+            channel = started_channel()
+            channel.integrators[index] = 2**23 - 1 - term + margin
+            channel.step(FULL_SCALE)
+            words = channel.dump(1)
+            assert wrap_bit(words) == wrap, (trk.DUMP_REGISTERS[index], margin)
+    print(f"each of the {len(terms)} integrators sets WRAP alone")
+
+
+def test_wrap_held_and_restarted():
+    # Hold WRAP through the additions after the wrap, none of which wraps again
+    channel = wrapped_channel()
+    run_slots(channel, FULL_SCALE, 1000)
+    words = channel.dump(1)
+    assert trk.signed(words["P_I"], 24) == 56 * (FULL_SCALE_SLOTS + 1000) - 2**24
+    assert wrap_bit(words) == 1
+
+    # Restart with the integrators, so the next integration stays one slot short of a wrap
+    run_slots(channel, FULL_SCALE, FULL_SCALE_SLOTS - 1)
+    words = channel.dump(2)
+    assert words["DUMP_STATUS"] == 2 << 24
+    assert words["P_I"] == (2 << 24) | 56 * (FULL_SCALE_SLOTS - 1)
+    print("WRAP held to the end of the integration, clear in the next")
+
+
+def test_wrap_not_running():
+    channel = trk.Channel()
+    run_slots(channel, FULL_SCALE, 10)
+    assert channel.dump(5)["DUMP_STATUS"] == 5 << 24
+
+    # Stop a channel that wraps in its last integration
+    channel = wrapped_channel()
+    channel.write("CONTROL", channel.read("CONTROL") & ~trk.CONTROL_ENABLE)
+    assert channel.dump(1)["DUMP_STATUS"] == (1 << 24) | trk.DUMP_STATUS_WRAP
+    assert not channel.running
+    for epoch in (2, 3):
+        run_slots(channel, FULL_SCALE, 10)
+        words = channel.dump(epoch)
+        assert words["DUMP_STATUS"] == epoch << 24
+        assert words["P_I"] == epoch << 24
+    print("a stopped channel dumps WRAP = 0")
+
+
+def test_wrap_soft_reset():
+    channel = wrapped_channel()
+    channel.dump(1)
+    assert channel.read(trk.DUMP_STATUS) == (1 << 24) | trk.DUMP_STATUS_WRAP
+    channel.reset()
+    assert channel.read(trk.DUMP_STATUS) == 0
+
+    # Reset in the middle of an integration that has wrapped
+    channel = wrapped_channel()
+    channel.reset()
+    assert channel.dump(1)["DUMP_STATUS"] == 1 << 24
+    print("soft reset clears the dump and the integration's flag")
+
+
+def test_dump_status_register():
+    channel = trk.Channel()
+    for epoch in (255, 256, 300):
+        channel.dump(epoch)
+        assert channel.read(0x2E) == (epoch % 256) << 24
+        assert channel.read("DUMP_STATUS") == channel.read(0x2E)
+
+    # Carry the epoch of the other dump words
+    channel = wrapped_channel()
+    words = channel.dump(0x1A7)
+    assert words["DUMP_STATUS"] == 0xA7000001
+    assert words["DUMP_STATUS"] >> 24 == words["P_I"] >> 24 == words["CODE_CHIP"] >> 24
+    channel.write("DUMP_STATUS", 0)
+    channel.write(0x2E, 0)
+    assert channel.read(0x2E) == 0xA7000001
+
+    # Release 2.1 has no DUMP_STATUS, and its other dump words are the same
+    older = wrapped_channel(release="2.1")
+    older_words = older.dump(0x1A7)
+    assert older.read(0x2E) == 0
+    assert "DUMP_STATUS" not in older_words
+    assert older_words == {name: words[name] for name in trk.DUMP_REGISTERS}
+    print(f"DUMP_STATUS 0x{words['DUMP_STATUS']:08x} at epoch 0x1A7")
+
+
+def test_chip_id():
+    assert trk.chip_id() == 0x54524B02
+    assert trk.chip_id("2.2") == 0x54524B02
+    for release in ("1.0", "1.1", "2.0", "2.1"):
+        assert trk.chip_id(release) == 0x54524B01, release
+        assert not trk.has_dump_status(release)
+    assert trk.has_dump_status("2.2")
+    print(f"ID 0x{trk.chip_id():08x}, revision {trk.chip_id() & 0xFF}")
 
 
 def test_helper_frequencies():

@@ -11,6 +11,13 @@ PHASE_MASK = 0xFFFFFFFF
 WORD_MASK = 0xFFFFFFFF
 LFSR_MASK = 0x3FFF
 INTEGRATOR_MASK = 0xFFFFFF
+INTEGRATOR_LOW = -2**23
+INTEGRATOR_HIGH = 2**23 - 1
+
+# Chip revision in the low byte of ID, by release
+CHIP_ID_BASE = 0x54524B00
+RELEASE_REVISIONS = {"1.0": 0x01, "1.1": 0x01, "2.0": 0x01, "2.1": 0x01, "2.2": 0x02}
+LATEST_RELEASE = "2.2"
 
 CHANNEL_REGISTERS = {
     "CONTROL": 0x00,
@@ -57,6 +64,8 @@ DUMP_REGISTERS = [
     "SAMPLE_COUNT", "CARRIER_PHASE", "CODE_PHASE", "CODE_CHIP",
 ]
 DUMP_BASE = 0x20
+DUMP_STATUS = 0x2E
+DUMP_STATUS_WRAP = 1 << 0
 
 TAP_NAMES = ["VE", "E", "P", "L", "VL"]
 TAP_POSITIONS = [0, 2, 4, 6, 8]
@@ -90,7 +99,17 @@ def register_name(register):
             return name
     if DUMP_BASE <= register < DUMP_BASE + len(DUMP_REGISTERS):
         return DUMP_REGISTERS[register - DUMP_BASE]
+    if register == DUMP_STATUS:
+        return "DUMP_STATUS"
     return None
+
+
+def chip_id(release=LATEST_RELEASE):
+    return CHIP_ID_BASE | RELEASE_REVISIONS[release]
+
+
+def has_dump_status(release):
+    return RELEASE_REVISIONS[release] >= 0x02
 
 
 def control_word(enable=0, beam=0, memory=0, boc=0, secondary=0, secondary_sram=0):
@@ -215,6 +234,29 @@ def wipe_off(sample_i, sample_q, index):
     cosine = COS_TABLE[index]
     sine = SIN_TABLE[index]
     return (sample_i * cosine + sample_q * sine, sample_q * cosine - sample_i * sine)
+
+
+def largest_product(index):
+    return 7 * (abs(COS_TABLE[index]) + abs(SIN_TABLE[index]))
+
+
+# Integrator addition
+
+def integrate(integrator, term):
+    # Return the 24-bit sum and whether the exact sum lies outside the signed 24-bit range
+    total = integrator + term
+
+    # Read a register value of 2**23 or more as negative
+    if integrator > INTEGRATOR_HIGH:
+        total -= 2**24
+    return total & INTEGRATOR_MASK, not INTEGRATOR_LOW <= total <= INTEGRATOR_HIGH
+
+
+def slots_to_wrap(term):
+    # Count the slots up to the first wrap when every slot adds the same non-zero term
+    if term > 0:
+        return INTEGRATOR_HIGH // term + 1
+    return INTEGRATOR_LOW // term + 1
 
 
 # LFSR and code memory
@@ -382,8 +424,9 @@ def chip_sequence(registers, count, sram=None):
 
 class Channel:
 
-    def __init__(self, sram=None):
+    def __init__(self, sram=None, release=LATEST_RELEASE):
         self.sram = sram if sram is not None else new_sram()
+        self.dump_status = has_dump_status(release)
         self.reset()
 
     def reset(self):
@@ -392,6 +435,8 @@ class Channel:
         self.running = False
         self.clear_state()
         self.dumps = {name: 0 for name in DUMP_REGISTERS}
+        if self.dump_status:
+            self.dumps["DUMP_STATUS"] = 0
 
     def clear_state(self):
         self.slot = 0
@@ -400,6 +445,7 @@ class Channel:
         self.code.reset()
         self.delay_line = [0] * DELAY_LINE_LENGTH
         self.integrators = [0] * (2 * len(TAP_NAMES))
+        self.wrapped = False
         self.sample_count = 0
 
     @property
@@ -460,8 +506,9 @@ class Channel:
             wiped_i, wiped_q = wipe_off(sample_i, sample_q, self.carrier_phase >> 28)
             for tap, position in enumerate(TAP_POSITIONS):
                 sign = -1 if self.delay_line[position] else 1
-                self.integrators[2 * tap] = (self.integrators[2 * tap] + sign * wiped_i) & INTEGRATOR_MASK
-                self.integrators[2 * tap + 1] = (self.integrators[2 * tap + 1] + sign * wiped_q) & INTEGRATOR_MASK
+                self.integrators[2 * tap], wrapped_i = integrate(self.integrators[2 * tap], sign * wiped_i)
+                self.integrators[2 * tap + 1], wrapped_q = integrate(self.integrators[2 * tap + 1], sign * wiped_q)
+                self.wrapped = self.wrapped or wrapped_i or wrapped_q
             self.sample_count = (self.sample_count + 1) & INTEGRATOR_MASK
 
         # Advance both NCOs
@@ -487,7 +534,10 @@ class Channel:
         for index, name in enumerate(DUMP_REGISTERS[:10]):
             words[name] = epoch | self.integrators[index]
         words["SAMPLE_COUNT"] = epoch | self.sample_count
+        if self.dump_status:
+            words["DUMP_STATUS"] = epoch | (DUMP_STATUS_WRAP if self.wrapped else 0)
         self.integrators = [0] * (2 * len(TAP_NAMES))
+        self.wrapped = False
         self.sample_count = 0
 
         # Start an armed channel or stop a disabled one
