@@ -227,6 +227,7 @@ partition-clean:
 -include flow/bist.mk
 -include flow/fill_rc.mk
 -include flow/grid_checks.mk
+-include flow/wrap.mk
 
 .PHONY: help versions
 help:

@@ -1,0 +1,224 @@
+# Partition wrap ECO
+
+source flow/trk_partition/setup.tcl
+source flow/lib/eco.tcl
+source flow/lib/wrap.tcl
+flow_begin $block wrap_eco
+set ::clock_tree_built 1
+set start_dir $::env(ECO_START)
+set chip_channels 6
+
+# Open the signed-off partition
+flow_note "read $start_dir/final.odb"
+read_db $start_dir/final.odb
+read_corner_views {slow fast typ}
+read_sdc $sdc_func
+source $rc_settings
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+unset_case_analysis [get_ports scan_en]
+set chip [ord::get_db_block]
+set db [ord::get_db]
+
+# Time the signed-off block on its own extraction
+read_scaled_spef $start_dir/final.spef {typ slow fast} $build_dir
+set figures [dict create]
+proc record_figures {when} {
+  dict set ::figures $when setup [worst_slack -max -scene slow]
+  dict set ::figures $when hold [worst_slack -min -scene fast]
+  flow_note [format "%s: setup WNS %.3f ns (slow), hold WNS %.3f ns (fast)" $when \
+    [dict get $::figures $when setup] [dict get $::figures $when hold]]
+}
+record_figures before
+
+# Take the fill cells out
+# The new cells need free sites next to the nets that they join. The fill
+# cells go back in the finish stage.
+remove_fillers
+set cells_before [cell_states]
+set pins_before [net_pins]
+set clock_wiring_before [clock_wiring]
+lift_hold
+
+# Add the wrap logic of each correlator
+# The sum's sign bit is taken at the D pin of each dump register of bit 23,
+# and the integrator's bits 23 and 22 at their flops. A term is at most 128
+# in magnitude, so an addition wraps exactly when the integrator lies in
+# its top quarter (bits 23 and 22 are 01) and the sum's bit 23 is 1, or in
+# its bottom quarter (10) and the sum's bit 23 is 0. The sum bit arrives
+# late in the cycle, so it only selects between values made from the
+# integrator and the held flag, and one more cell reaches each flag's D pin.
+# The two flops of a correlator stand between its I and Q dump registers,
+# clocked from the leaf nets of the nearest flops of their groups.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -start_incremental
+
+# Nearest flop of a group to a point
+proc nearest_flop {flops x y} {
+  set best ""
+  foreach inst $flops {
+    lassign [$inst getLocation] fx fy
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return [$best getName]
+}
+
+for {set channel 0} {$channel < $chip_channels} {incr channel} {
+  set path "g_chan\\\[$channel\\\].u_chan"
+  set replica [pin_net "$path.u_epoch.epoch_replica\$_DFF_PN0_" Q]
+  set datapath_flops {}
+  set dump_flops {}
+  foreach inst [$chip getInsts] {
+    set name [$inst getName]
+    if {[string first "$path.g_corr" $name] != 0} {
+      continue
+    }
+    if {[string first ".u_corr.integrator_" $name] > 0} {
+      lappend datapath_flops $inst
+    } elseif {[string first ".u_corr.dump_" $name] > 0} {
+      lappend dump_flops $inst
+    }
+  }
+  for {set tap 0} {$tap < 5} {incr tap} {
+    set corr "$path.g_corr\\\[$tap\\\].u_corr"
+    set prefix wrap_c${channel}_t$tap
+    set wrapped "$corr.wrapped\$_DFF_PN0_"
+    set dump "$corr.dump_wrap\$_DFF_PN0_"
+
+    # Flops midway between the dump registers of bit 23
+    lassign [[$chip findInst "$corr.dump_i\\\[23\\\]\$_DFF_PN0_"] getLocation] xi yi
+    lassign [[$chip findInst "$corr.dump_q\\\[23\\\]\$_DFF_PN0_"] getLocation] xq yq
+    set x [expr {($xi + $xq) / 2}]
+    set y [expr {($yi + $yq) / 2}]
+    set datapath_flop [nearest_flop $datapath_flops $x $y]
+    set dump_flop [nearest_flop $dump_flops $x $y]
+    add_cell $wrapped sg13g2_sdfrbpq_1 [list CLK [pin_net $datapath_flop CLK] RESET_B [pin_net $datapath_flop RESET_B] \
+      SCE [pin_net $datapath_flop SCE] D ${prefix}_hold Q "$corr.wrapped"] $datapath_flop
+    add_cell $dump sg13g2_sdfrbpq_1 [list CLK [pin_net $dump_flop CLK] RESET_B [pin_net $dump_flop RESET_B] \
+      SCE [pin_net $dump_flop SCE] D ${prefix}_wrap Q "$corr.dump_wrap"] $dump_flop
+    stitch_after $wrapped $datapath_flop
+    stitch_after $dump $dump_flop
+
+    # Values that the sum bit selects
+    # On the I side they carry the held flag too: low when it is set.
+    foreach side {i q} {
+      set integrator "$corr.integrator_$side\\\[23\\\]\$_DFF_PN0_"
+      set high [pin_net $integrator Q]
+      set next [pin_net "$corr.integrator_$side\\\[22\\\]\$_DFF_PN0_" Q]
+      if {$side eq "i"} {
+        add_cell ${prefix}_top_i sg13g2_nor2b_1 [list A $high B_N $next Y ${prefix}_top_i] $integrator
+        add_cell ${prefix}_bottom_i sg13g2_nor2b_1 [list A $next B_N $high Y ${prefix}_bottom_i] $integrator
+        add_cell ${prefix}_one_i sg13g2_nor2_1 [list A ${prefix}_top_i B "$corr.wrapped" Y ${prefix}_one_i] $integrator
+        add_cell ${prefix}_zero_i sg13g2_nor2_1 [list A ${prefix}_bottom_i B "$corr.wrapped" Y ${prefix}_zero_i] $integrator
+      } else {
+        add_cell ${prefix}_one_q sg13g2_nand2b_1 [list A_N $high B $next Y ${prefix}_one_q] $integrator
+        add_cell ${prefix}_zero_q sg13g2_nand2b_1 [list A_N $next B $high Y ${prefix}_zero_q] $integrator
+      }
+
+      # Select by the sum bit beside its dump register
+      set dump_register "$corr.dump_$side\\\[23\\\]\$_DFF_PN0_"
+      add_cell ${prefix}_clear_$side sg13g2_mux2_2 [list S [pin_net $dump_register D] A1 ${prefix}_one_$side \
+        A0 ${prefix}_zero_$side X ${prefix}_clear_$side] $dump_register
+    }
+
+    # Flag and dump inputs
+    add_cell ${prefix}_hold sg13g2_a21oi_1 [list A1 ${prefix}_clear_i A2 ${prefix}_clear_q B1 $replica Y ${prefix}_hold] \
+      $wrapped
+    add_cell ${prefix}_wrap sg13g2_nand2_1 [list A ${prefix}_clear_i B ${prefix}_clear_q Y ${prefix}_wrap] $dump
+  }
+
+  # Read term of DUMP_STATUS at address 0x2E
+  set prefix wrap_c$channel
+  set address {}
+  for {set bit 0} {$bit < 6} {incr bit} {
+    lappend address [pin_net "$path.u_regs.read_address_2\\\[$bit\\\]\$_DFF_PN0_" Q]
+  }
+  add_cell ${prefix}_decode sg13g2_nand4_1 [list A [lindex $address 5] B [lindex $address 3] C [lindex $address 2] \
+    D [lindex $address 1] Y ${prefix}_decode]
+  add_cell ${prefix}_select sg13g2_nor3_1 [list A ${prefix}_decode B [lindex $address 4] C [lindex $address 0] \
+    Y ${prefix}_select]
+  set dumps {}
+  for {set tap 0} {$tap < 5} {incr tap} {
+    lappend dumps "$path.g_corr\\\[$tap\\\].u_corr.dump_wrap"
+  }
+  add_cell ${prefix}_none sg13g2_nor4_1 [list A [lindex $dumps 0] B [lindex $dumps 1] C [lindex $dumps 2] \
+    D [lindex $dumps 3] Y ${prefix}_none]
+  add_cell ${prefix}_wrap sg13g2_nand2b_1 [list A_N [lindex $dumps 4] B ${prefix}_none Y ${prefix}_wrap]
+  foreach bit {0 24 25 26 27 28 29 30 31} {
+    if {$bit == 0} {
+      set data ${prefix}_wrap
+    } else {
+      set data [pin_net "$path.u_epoch.dump_epoch\\\[[expr {$bit - 24}]\\\]\$_DFF_PN0_" Q]
+    }
+    insert_before ${prefix}_read$bit sg13g2_a21o_1 "$path.u_regs.reg_rdata\\\[$bit\\\]\$_DFF_PN0_" D B1 \
+      [list A1 ${prefix}_select A2 $data X ${prefix}_read${bit}_out]
+  }
+}
+flow_note "[llength $new_cells] cells added"
+
+# Hold the clock network, the new flops on it included
+hold_clock_network
+
+# Place and route the new cells
+legalize_new_cells
+lassign [route_new_nets $pins_before] rerouted clock_sinks_added
+lassign [check_routing] antennas wiring markers
+set clock_rewired [clock_rewired]
+
+# Count the changes against the signed-off block
+lassign [count_changes $cells_before] resized added removed
+set moved [moved_cells $cells_before]
+lassign [block_areas] cell_area macro_area
+set core [$chip getCoreArea]
+set utilization [expr {100 * ($cell_area + $macro_area) / ([$core dx] * [$core dy] / 1e6)}]
+flow_note [format "%d cells resized, %d added, %d removed, %d moved, %d nets rerouted, utilization %.2f%%" \
+  $resized $added $removed $moved [llength $rerouted] $utilization]
+save_stage eco
+
+# Time the edited block
+flow_note "extract parasitics"
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/eco.spef
+read_scaled_spef $build_dir/eco.spef {typ slow fast}
+record_figures after
+report_stage wrap_eco_timing
+set new_endpoints {}
+foreach name $new_cells {
+  set inst [$chip findInst $name]
+  if {[string match "sg13g2_sdfrbp*" [[$inst getMaster] getName]]} {
+    lappend new_endpoints [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+  }
+}
+for {set channel 0} {$channel < $chip_channels} {incr channel} {
+  foreach bit {0 24 25 26 27 28 29 30 31} {
+    lappend new_endpoints [get_pins "g_chan\\\[$channel\\\].u_chan.u_regs.reg_rdata\\\[$bit\\\]\$_DFF_PN0_/D"]
+  }
+}
+set file $build_dir/reports/wrap_eco.rpt
+set counts [dict create "cells added" $added "cells resized" $resized "cells removed" $removed \
+  "cells moved" $moved "nets rerouted" [llength $rerouted] "clock nets with a new sink" [llength $clock_sinks_added] \
+  "clock nets rewired" $clock_rewired "router markers" $markers "antenna violations" $antennas \
+  "wiring faults" $wiring "utilization (%)" [format %.2f $utilization]]
+set before [dict create "setup WNS slow (ns)" [dict get $figures before setup] "hold WNS fast (ns)" [dict get $figures before hold]]
+set after [dict create "setup WNS slow (ns)" [dict get $figures after setup] "hold WNS fast (ns)" [dict get $figures after hold]]
+write_wrap_report $file "Partition wrap ECO" $counts $before $after
+foreach scene {slow fast} {
+  set check [expr {$scene eq "slow" ? "max" : "min"}]
+  tee -file $file -append [list report_checks -path_delay $check -scene $scene -to [get_pins [concat {*}$new_endpoints]] \
+    -format end -group_path_count 12]
+  tee -file $file -append [list report_checks -path_delay $check -scene $scene -to [get_pins [concat {*}$new_endpoints]] \
+    -group_path_count 1 -digits 3]
+}
+flow_note "report into $file"
+
+# Fail on what the stage left
+if {$markers || $antennas || $wiring || $moved || $removed} {
+  error "wrap eco: $markers router markers, $antennas antenna violations, $wiring wiring faults, $moved cells moved and $removed removed"
+}
+flow_note "done"
