@@ -351,14 +351,18 @@ by slot in the Tiller-TRK interface, section Channel processing.
 From release 2.2 each correlator flags an addition in which the integrator
 and the term (the sign-extended 8-bit term with the negate carry-in) share a
 sign that the 24-bit sum does not have. That is the case exactly when the
-exact sum lies outside the signed 24-bit range. The channel ORs the flags of
-its five correlators and holds them in a sticky register (``wrapped``) on the
+exact sum lies outside the signed 24-bit range. Each correlator holds its flag
+for its I and Q integrators in a sticky register (``wrapped``) on the
 datapath clock, which the epoch replica clears in the same cycle as the
-integrators. The dump register ``dump_wrap`` takes ``wrapped`` OR the present
+integrators. Its dump register ``dump_wrap`` takes ``wrapped`` OR the present
 flag on the dump clock, so it includes the last slot of the epoch, whose sum
-the integrators dump but do not keep. ``DUMP_STATUS`` reads it as ``WRAP``
-(Tiller-TRK interface, section Epochs and dumps). The change adds these two
-flops to each channel, one of them on the dump clock.
+the integrators dump but do not keep. ``DUMP_STATUS`` reads the OR of the five
+dump registers as ``WRAP`` (Tiller-TRK interface, section Epochs and dumps).
+The change adds ten flops to each channel, five of them on the dump clock.
+The flags stay with their correlators because the sum's sign bit is one of
+the latest signals of the cycle, and the ten integrators of a channel lie up
+to 470 um apart in the 2.1 layout: one OR of all ten into a single channel
+flop missed setup by 0.9 ns in the ECO stage.
 
 The datapath runs on a ``trk_clock_gate`` whose test enable is ``scan_en``. It
 is enabled while the channel is armed or running. The configuration words,

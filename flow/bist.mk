@@ -8,10 +8,11 @@ CHIP_BIST_PART_NETLIST ?= $(BUILD)/trk_partition/final.v
 CHIP_BIST_WORK ?= $(CHECKS_BUILD)/chip_bist
 CHIP_BIST_BENCH ?= tb/trk_tb_pkg.sv tb/tiller_trk_tb.sv
 CHIP_BIST_MODELS := $(CHECKS_MODELS) tb/physical_cells.v
+CHIP_BIST_INCLUDE ?= .
 
 # $(call chip_bist_run,NETLISTS,WORK,EXTRA_MODELS)
 chip_bist_run = scripts/chip_bist.py --netlist $(1) --model $(strip $(CHIP_BIST_MODELS) $(3)) --bench $(CHIP_BIST_BENCH) \
-  --include . --run bist --work $(2) --simulate "$(call CHIP_SIM,tiller_trk_tb,$(2)/files.f)"
+  --include $(CHIP_BIST_INCLUDE) --run bist --work $(2) --simulate "$(call CHIP_SIM,tiller_trk_tb,$(2)/files.f)"
 
 chip-bist:
 	$(call chip_bist_run,$(CHIP_BIST_TOP_NETLIST) $(CHIP_BIST_PART_NETLIST),$(CHIP_BIST_WORK))

@@ -122,12 +122,12 @@ SCAN_RESET_FAULT := $(CHECKS_BUILD)/scan_reset_fault
 
 scan-reset-fault: $(SCAN_PART_NETLIST) $(SCAN_TOP_NETLIST)
 	mkdir -p $(SCAN_RESET_FAULT)
-	python3 tests/faults/scan_reset_bypass.py $(BUILD)/trk_partition/final.v $(SCAN_RESET_FAULT)/partition.v \
+	python3 tests/faults/scan_reset_bypass.py $(SCAN_PART_NETLIST) $(SCAN_RESET_FAULT)/partition.v \
 	  --instance 'u_regs.g_reset[3].u_gate.u_bypass'
 	$(call expect_failure,scan-reset-fault-partition,$(call scan_run,$(SCAN_RESET_FAULT)/partition.v,$(SCAN_RESET_FAULT)/partition) --top trk_partition $(foreach chain,$(SCAN_PART_CHAINS),--chain '$(chain)') --hold test_mode=1 --hold scan_en=1 --hold rst_n=1,$(SCAN_RESET_FAULT)/partition.log,FAIL chain scan_in.*g_chan\[3\].*RESET_B is not held by the test settings)
-	python3 tests/faults/scan_reset_bypass.py $(BUILD)/tiller_trk/final.v $(SCAN_RESET_FAULT)/top.v \
+	python3 tests/faults/scan_reset_bypass.py $(firstword $(SCAN_TOP_NETLIST)) $(SCAN_RESET_FAULT)/top.v \
 	  --instance 'u_reset_gate_spi_frame.u_bypass'
-	$(call expect_failure,scan-reset-fault-top,$(call scan_run,$(SCAN_RESET_FAULT)/top.v $(BUILD)/trk_partition/final.v,$(SCAN_RESET_FAULT)/top) --top tiller_trk $(foreach chain,$(SCAN_TOP_CHAINS),--chain '$(chain)') --hold test_mode=1 --hold scan_en=1 --hold rst_n=1 --hold spi_cs_n=1,$(SCAN_RESET_FAULT)/top.log,FAIL chain sample_data.*u_spi\..*the test settings hold its clear active)
+	$(call expect_failure,scan-reset-fault-top,$(call scan_run,$(SCAN_RESET_FAULT)/top.v $(SCAN_PART_NETLIST),$(SCAN_RESET_FAULT)/top) --top tiller_trk $(foreach chain,$(SCAN_TOP_CHAINS),--chain '$(chain)') --hold test_mode=1 --hold scan_en=1 --hold rst_n=1 --hold spi_cs_n=1,$(SCAN_RESET_FAULT)/top.log,FAIL chain sample_data.*u_spi\..*the test settings hold its clear active)
 
 checks-faults: xcheck-fault epoch-fault scan-shift-fault scan-reset-fault floorplan-fault
 

@@ -10,6 +10,8 @@ SIGNOFF_RUNS := $(BUILD)/signoff
 HANDOFF_TOP_BUILD ?= $(TOP_BUILD)
 HANDOFF_TOP_CONFIG ?= signoff/$(TOP).toml
 HANDOFF_TOP_RUN_DIR ?= $(SIGNOFF_RUNS)/$(TOP)
+HANDOFF_PART_CONFIG ?= signoff/$(PART).toml
+HANDOFF_PART_RUN_DIR ?= $(SIGNOFF_RUNS)/$(PART)
 
 # Name of the run that built the layouts, for the manifests
 # A release gives it as RUN_NAME, and other builds take the build folder's.
@@ -27,8 +29,8 @@ extraction_fast := fast_1p32V_m40C
 # hand-off cannot start a layout stage or a sign-off run.
 HANDOFF_PART_INPUTS := $(addprefix $(PART_BUILD)/final.,odb def gds v) \
   $(PART_ABSTRACT)/$(PART).lef $(foreach corner,$(HANDOFF_CORNERS),$(PART_ABSTRACT)/$(PART)_$(corner).lib) \
-  $(SIGNOFF_RUNS)/$(PART)/report.json $(SIGNOFF_RUNS)/$(PART)/decks/database.tsv \
-  $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_RUNS)/$(PART)/parasitics/$(extraction_$(corner)).spef)
+  $(HANDOFF_PART_RUN_DIR)/report.json $(HANDOFF_PART_RUN_DIR)/decks/database.tsv \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PART_RUN_DIR)/parasitics/$(extraction_$(corner)).spef)
 HANDOFF_TOP_INPUTS := $(addprefix $(HANDOFF_TOP_BUILD)/final.,odb def gds v) \
   $(HANDOFF_TOP_RUN_DIR)/report.json $(HANDOFF_TOP_RUN_DIR)/decks/database.tsv \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_RUN_DIR)/parasitics/$(extraction_$(corner)).spef)
@@ -65,9 +67,9 @@ handoff-partition: handoff-inputs
 	mkdir -p $(HANDOFF_PART) $(HANDOFF_LOGS)
 	for kind in odb def gds v; do cp $(PART_BUILD)/final.$$kind $(HANDOFF_PART)/$(PART).$$kind; done
 	cp $(PART_ABSTRACT)/$(PART).lef $(foreach corner,$(HANDOFF_CORNERS),$(PART_ABSTRACT)/$(PART)_$(corner).lib) $(HANDOFF_PART)/
-	$(foreach corner,$(HANDOFF_CORNERS),cp $(SIGNOFF_RUNS)/$(PART)/parasitics/$(extraction_$(corner)).spef $(HANDOFF_PART)/$(PART)_$(corner).spef;)
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(HANDOFF_PART_RUN_DIR)/parasitics/$(extraction_$(corner)).spef $(HANDOFF_PART)/$(PART)_$(corner).spef;)
 	$(call handoff_netlist,$(PART),$(PART_BUILD)/final.odb,$(HANDOFF_PART))
-	$(call check_pg_netlist,$(PART),$(HANDOFF_PART)/$(PART).pg.v,$(SIGNOFF_RUNS)/$(PART)) \
+	$(call check_pg_netlist,$(PART),$(HANDOFF_PART)/$(PART).pg.v,$(HANDOFF_PART_RUN_DIR)) \
 	  --out $(HANDOFF_LOGS)/$(PART)_pg_netlist.json 2>&1 | tee $(HANDOFF_LOGS)/$(PART)_pg_netlist.log
 	$(call handoff_constraints,$(PART),func,$(PART_BUILD)/final.odb,$(PART_HANDOFF_LIBS),$(HANDOFF_PART))
 	$(call handoff_constraints,$(PART),shift,$(PART_BUILD)/final.odb,$(PART_HANDOFF_LIBS),$(HANDOFF_PART))
@@ -98,7 +100,7 @@ chip_model = HANDOFF_ODB=$(HANDOFF_TOP_BUILD)/final.odb HANDOFF_TOP=$(TOP) HANDO
   HANDOFF_LIBS="$(call chip_liberty,$(1))" HANDOFF_SDC=$(TOP_SDC) \
   HANDOFF_TOP_NETLIST=$(HANDOFF_TOP_BUILD)/final.v HANDOFF_PARTITION_NETLIST=$(PART_BUILD)/final.v \
   HANDOFF_INSTANCES="$(FLAT_INSTANCES)" HANDOFF_TOP_SPEF=$(HANDOFF_TOP_RUN_DIR)/parasitics/$(extraction_$(1)).spef \
-  HANDOFF_PARTITION_SPEF=$(SIGNOFF_RUNS)/$(PART)/parasitics/$(extraction_$(1)).spef \
+  HANDOFF_PARTITION_SPEF=$(HANDOFF_PART_RUN_DIR)/parasitics/$(extraction_$(1)).spef \
   HANDOFF_OUT=$(HANDOFF_LOGS)/$(TOP)_model_$(1).lib \
   $(PNR_RUN) scripts/handoff/timing_model.tcl 2>&1 | tee $(HANDOFF_LOGS)/$(TOP)_model_$(1).log && \
   python3 scripts/handoff/liberty_supplies.py --model $(HANDOFF_LOGS)/$(TOP)_model_$(1).lib \
@@ -132,8 +134,8 @@ handoff-top: handoff-inputs
 # $(1) level, $(2) folder. The partition's files are also compared with
 # those that the top's sign-off run read, and each netlist with supply ports
 # with the record of its proof.
-handoff_run_dir = $(if $(filter $(PART),$(1)),$(SIGNOFF_RUNS)/$(PART),$(HANDOFF_TOP_RUN_DIR))
-handoff_config = $(if $(filter $(PART),$(1)),signoff/$(PART).toml,$(HANDOFF_TOP_CONFIG))
+handoff_run_dir = $(if $(filter $(PART),$(1)),$(HANDOFF_PART_RUN_DIR),$(HANDOFF_TOP_RUN_DIR))
+handoff_config = $(if $(filter $(PART),$(1)),$(HANDOFF_PART_CONFIG),$(HANDOFF_TOP_CONFIG))
 handoff_manifest = python3 scripts/handoff/manifest.py --folder $(2) --level $(1) --run $(HANDOFF_RUN) \
   --report $(call handoff_run_dir,$(1))/report.json --config $(call handoff_config,$(1)) \
   --netlist-proof $(HANDOFF_LOGS)/$(1)_pg_netlist.json \
@@ -193,7 +195,7 @@ pad_arcs_run = scripts/handoff/compare_pad_arcs.py --run "$(PNR_RUN)" --script s
   $(foreach corner,$(PAD_ARCS_CORNERS),--model $(corner)=$(1)/$(TOP)_$(corner).lib \
     $(addprefix --liberty $(corner)=,$(call chip_liberty,$(corner))) \
     --top-spef $(corner)=$(HANDOFF_TOP_RUN_DIR)/parasitics/$(extraction_$(corner)).spef \
-    --partition-spef $(corner)=$(SIGNOFF_RUNS)/$(PART)/parasitics/$(extraction_$(corner)).spef)
+    --partition-spef $(corner)=$(HANDOFF_PART_RUN_DIR)/parasitics/$(extraction_$(corner)).spef)
 
 handoff-pad-arcs:
 	@mkdir -p $(PAD_ARCS_WORK)

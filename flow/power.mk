@@ -36,11 +36,11 @@ current-density-fault:
 power_report = python3 scripts/handoff/power_report.py --scale $(CURRENT_SCALE) --share $(CURRENT_SHARE)
 
 power-reports: current-density-partition current-density-top
-	$(power_report) --run $(PART_IR_RUN) --config signoff/$(PART).toml \
+	$(power_report) --run $(PART_IR_RUN) --config $(HANDOFF_PART_CONFIG) \
 	  --density $(POWER_BUILD)/current_density_partition.log --out $(HANDOFF_PART) \
 	  2>&1 | tee $(POWER_BUILD)/power_report_partition.log
 	$(power_report) --run $(HANDOFF_TOP_RUN_DIR) --config $(HANDOFF_TOP_CONFIG) \
-	  --partition-run $(PART_IR_RUN) --partition-config signoff/$(PART).toml \
+	  --partition-run $(PART_IR_RUN) --partition-config $(HANDOFF_PART_CONFIG) \
 	  --density $(POWER_BUILD)/current_density_top.log --out $(HANDOFF_TOP) \
 	  2>&1 | tee $(POWER_BUILD)/power_report_top.log
 
@@ -71,7 +71,7 @@ feed-points:
 
 feed-points-check:
 	@mkdir -p $(POWER_BUILD)
-	$(call feed_points,signoff/$(TOP).toml,signoff/$(PART).toml) --check 2>&1 | tee $(POWER_BUILD)/feed_points_check.log
+	$(call feed_points,$(HANDOFF_TOP_CONFIG),$(HANDOFF_PART_CONFIG)) --check 2>&1 | tee $(POWER_BUILD)/feed_points_check.log
 
 # Judge copies of the tables in which the top's first VSS point has moved to x = 0
 FEED_FAULT := $(POWER_BUILD)/feed_fault

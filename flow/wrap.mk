@@ -84,3 +84,62 @@ wrap-top: $(WRAP_TOP_BUILD)/eco.odb
 	$(WRAP_MAKE) $(WRAP_TOP_BUILD)/final.gds $(WRAP_TOP_BUILD)/final.png
 
 .PHONY: wrap-top-eco wrap-top
+
+# Start of the ECO
+# The 2.1 layouts that the ECO edits must be those of the signed-off runs
+# P12 and T11, by the SHA-256 of their final DEF files.
+WRAP_START := eco/start.sha256
+
+wrap-start-check:
+	sha256sum --check $(WRAP_START)
+
+# The check must fail on a partition DEF with one fill cell moved
+WRAP_START_FAULT := $(BUILD)/wrap_checks/start_fault
+
+wrap-start-check-fault:
+	rm -rf $(WRAP_START_FAULT)
+	mkdir -p $(WRAP_START_FAULT)/$(BUILD)/trk_partition $(WRAP_START_FAULT)/$(BUILD)/tiller_trk $(WRAP_START_FAULT)/eco
+	sed '0,/^    - FILLER_[0-9_]* sg13g2_fill_1 + SOURCE DIST + PLACED ( \([0-9]*\) /s//&1/' $(PART_BUILD)/final.def \
+	  > $(WRAP_START_FAULT)/$(PART_BUILD)/final.def
+	! cmp -s $(PART_BUILD)/final.def $(WRAP_START_FAULT)/$(PART_BUILD)/final.def
+	cp $(TOP_BUILD)/final.def $(WRAP_START_FAULT)/$(TOP_BUILD)/final.def
+	cp $(WRAP_START) $(WRAP_START_FAULT)/eco/
+	$(call expect_failure,wrap-start-check-fault,(cd $(WRAP_START_FAULT) && sha256sum --check $(WRAP_START)),$(WRAP_START_FAULT)/check.log,$(PART_BUILD)/final.def: FAILED)
+
+.PHONY: wrap-start-check wrap-start-check-fault
+
+# Sign-off of the two ECO levels
+wrap-partition-signoff: wrap-partition
+	$(WRAP_MAKE) $(WRAP_PART_BUILD)/synth.v
+	@mkdir -p $(BUILD)/logs
+	$(call signoff_whole,$(PART)_wrap)
+
+wrap-top-signoff: wrap-top
+	$(WRAP_MAKE) $(WRAP_TOP_BUILD)/synth.v
+	@mkdir -p $(BUILD)/logs
+	$(call signoff_whole,$(TOP)_wrap)
+
+.PHONY: wrap-partition-signoff wrap-top-signoff
+
+# Checks of 2.1 on the ECO
+# make wrap-NAME runs the 2.1 target NAME on the ECO's netlists, parasitics,
+# layouts, sign-off runs and patched bench, with its results in folders of
+# their own. The hand-off of the release is built from the ECO too.
+WRAP_CHECK_VARS = CHECKS_BUILD=$(BUILD)/wrap_checks TOP_GRID_CHECKS=$(BUILD)/wrap_checks_grid \
+  FLAT_BUILD=$(BUILD)/wrap_flat FILL_RC_BUILD=$(BUILD)/wrap_fill_rc POWER_BUILD=$(BUILD)/wrap_power \
+  EPOCH_PART_NETLIST=$(WRAP_PART_BUILD)/final.v \
+  EPOCH_TOP_NETLIST="$(WRAP_TOP_BUILD)/final.v $(WRAP_PART_BUILD)/final.v" \
+  SCAN_PART_NETLIST=$(WRAP_PART_BUILD)/final.v \
+  SCAN_TOP_NETLIST="$(WRAP_TOP_BUILD)/final.v $(WRAP_PART_BUILD)/final.v" \
+  XCHECK_NETLIST="$(WRAP_TOP_BUILD)/final.v $(WRAP_PART_BUILD)/final.v" \
+  CHIP_BIST_TOP_NETLIST=$(WRAP_TOP_BUILD)/final.v CHIP_BIST_PART_NETLIST=$(WRAP_PART_BUILD)/final.v \
+  CHIP_BIST_BENCH="$(WRAP_SRC)/tb/trk_tb_pkg.sv $(WRAP_SRC)/tb/tiller_trk_tb.sv" CHIP_BIST_INCLUDE=$(WRAP_SRC) \
+  FLAT_TOP_NETLIST=$(WRAP_TOP_BUILD)/final.v FLAT_TOP_SPEF=$(WRAP_TOP_BUILD)/final.spef \
+  FLAT_PART_NETLIST=$(WRAP_PART_BUILD)/final.v FLAT_PART_SPEF=$(WRAP_PART_BUILD)/final.spef \
+  PART_IR_RUN=$(BUILD)/signoff/$(PART)_wrap TOP_IR_RUN=$(BUILD)/signoff/$(TOP)_wrap \
+  HANDOFF_PART_RUN_DIR=$(BUILD)/signoff/$(PART)_wrap HANDOFF_PART_CONFIG=signoff/$(PART)_wrap.toml \
+  HANDOFF_TOP_RUN_DIR=$(BUILD)/signoff/$(TOP)_wrap HANDOFF_TOP_CONFIG=signoff/$(TOP)_wrap.toml \
+  -o $(WRAP_PART_BUILD)/placed.odb
+
+wrap-%:
+	$(WRAP_MAKE) $(WRAP_CHECK_VARS) $*

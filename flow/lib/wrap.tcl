@@ -16,6 +16,121 @@ proc pin_net {name pin} {
   return $net
 }
 
+# Fanout of a net, its input pins
+set fanout_limit 8
+proc fanout {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return [expr {$count + [llength [$net getBTerms]]}]
+}
+
+# Nets that carry the same signal as a net
+# The search climbs through buffers to the net that a logic cell or a port
+# drives, and collects every net that buffers below it drive.
+proc buffered_nets {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match "sg13g2_buf_*" [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match "sg13g2_buf_*" [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+# Net of a signal with a free input below the fanout limit
+# Of the nets that carry the signal of a net, the one whose driver lies
+# nearest to a cell is taken.
+proc spare_net {net near} {
+  lassign [[$::chip findInst $near] getLocation] x y
+  set best ""
+  foreach candidate [buffered_nets $net] {
+    if {[fanout $candidate] >= $::fanout_limit} {
+      continue
+    }
+    foreach iterm [$candidate getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $candidate
+          set best_distance $distance
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    set best [split_net $net $x $y]
+  }
+  return $best
+}
+
+# Split a net for a free input
+# Where every net of a signal carries as many sinks as the limit allows, the
+# sink nearest to a point moves to a new buffer beside it, whose output
+# then has room for the new cells. That sink gains one buffer's delay.
+set split_count 0
+proc split_net {net x y} {
+  set sink ""
+  foreach candidate [buffered_nets $net] {
+    foreach iterm [$candidate getITerms] {
+      if {![$iterm isInputSignal] || [string match "sg13g2_buf_*" [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] sx sy
+      set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+      if {$sink eq "" || $distance < $sink_distance} {
+        set sink $iterm
+        set sink_distance $distance
+        set sink_net $candidate
+      }
+    }
+  }
+  if {$sink eq ""} {
+    error "wrap eco: no sink of [$net getName] to move"
+  }
+  set name wrap_split$::split_count
+  incr ::split_count
+  set inst [$sink getInst]
+  $sink disconnect
+  add_cell $name sg13g2_buf_2 [list A $sink_net X $name] [$inst getName]
+  $sink connect [$::chip findNet net_$name]
+  flow_note "split: $name takes [$inst getName]/[[$sink getMTerm] getName] off [$sink_net getName]"
+  return [$::chip findNet net_$name]
+}
+
+# Check the fanout of every net that the stage changed
+proc check_fanout {nets} {
+  set over 0
+  foreach name $nets {
+    set net [$::chip findNet $name]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [fanout $net] > $::fanout_limit} {
+      flow_note "fanout [fanout $net] on $name"
+      incr over
+    }
+  }
+  flow_note "$over changed nets over the fanout limit of $::fanout_limit"
+  return $over
+}
+
 # Lift the hold on the finished block
 # The ECO stage of 2.1 left the clock nets and the cells on them
 # dont_touch, which bars every edit of their pins. The hold is lifted for
@@ -38,7 +153,8 @@ proc lift_hold {} {
 }
 
 # Add a cell and join its pins
-# Each pin is given a net or the name of a new net. The cell is placed at
+# Each pin is given a net or the name of a new net. A new net named
+# wrap_* is made as net_wrap_*, apart from the cell of that name. The cell is placed at
 # the mean location of the placed cells on its nets of eight sinks or fewer,
 # or beside a given cell, and legalized later.
 set new_cells {}
@@ -52,6 +168,9 @@ proc add_cell {name master pins {beside ""}} {
   set ys {}
   foreach {pin net} $pins {
     if {![string match "_*_p_odb__dbNet" $net]} {
+      if {[string match "wrap_*" $net]} {
+        set net "net_$net"
+      }
       set found [$::chip findNet $net]
       if {$found eq "NULL"} {
         set found [odb::dbNet_create $::chip $net]
@@ -92,7 +211,7 @@ proc insert_before {name master sink pin input pins} {
   set iterm [$inst findITerm $pin]
   set net [$iterm getNet]
   $iterm disconnect
-  $iterm connect [odb::dbNet_create $::chip "${name}_out"]
+  $iterm connect [odb::dbNet_create $::chip "net_${name}_out"]
   return [add_cell $name $master [concat [list $input $net] $pins]]
 }
 

@@ -69,6 +69,51 @@ proc nearest_flop {flops x y} {
   return [$best getName]
 }
 
+# Clock leaf for a new flop beside a 2.1 flop
+# The leaf net of the 2.1 flop serves where it has a free input. Most leaf
+# nets of the dump clock carry eight sinks, the fanout limit, so a new leaf
+# is then hung on the same branch net: a copy of the leaf's inverter, which
+# later new flops of that branch share.
+set new_leaves [dict create]
+proc clock_leaf {reference} {
+  set leaf [pin_net $reference CLK]
+  if {[fanout $leaf] < $::fanout_limit} {
+    return $leaf
+  }
+  set driver ""
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set branch [[$driver findITerm A] getNet]
+  set branch_name [$branch getName]
+  if {[dict exists $::new_leaves $branch_name]} {
+    set net [dict get $::new_leaves $branch_name]
+    if {[fanout $net] < $::fanout_limit} {
+      return $net
+    }
+  }
+  if {[fanout $branch] >= $::fanout_limit} {
+    error "wrap eco: the clock branch $branch_name has no free input"
+  }
+  set name wrap_leaf[dict size $::new_leaves]
+  add_cell $name [[$driver getMaster] getName] [list A $branch Y $name] [$driver getName]
+  set net [$::chip findNet net_$name]
+  $net setSigType CLOCK
+  dict set ::new_leaves $branch_name $net
+  flow_note "clock: $name on $branch_name beside [$driver getName]"
+  return $net
+}
+
+# Pins of a new flop beside a 2.1 flop of its group
+# Clock, reset and scan enable come from nets of the same signals with a
+# free input.
+proc flop_pins {reference} {
+  return [list CLK [clock_leaf $reference] RESET_B [spare_net [pin_net $reference RESET_B] $reference] \
+    SCE [spare_net [pin_net $reference SCE] $reference]]
+}
+
 for {set channel 0} {$channel < $chip_channels} {incr channel} {
   set path "g_chan\\\[$channel\\\].u_chan"
   set replica [pin_net "$path.u_epoch.epoch_replica\$_DFF_PN0_" Q]
@@ -98,10 +143,9 @@ for {set channel 0} {$channel < $chip_channels} {incr channel} {
     set y [expr {($yi + $yq) / 2}]
     set datapath_flop [nearest_flop $datapath_flops $x $y]
     set dump_flop [nearest_flop $dump_flops $x $y]
-    add_cell $wrapped sg13g2_sdfrbpq_1 [list CLK [pin_net $datapath_flop CLK] RESET_B [pin_net $datapath_flop RESET_B] \
-      SCE [pin_net $datapath_flop SCE] D ${prefix}_hold Q "$corr.wrapped"] $datapath_flop
-    add_cell $dump sg13g2_sdfrbpq_1 [list CLK [pin_net $dump_flop CLK] RESET_B [pin_net $dump_flop RESET_B] \
-      SCE [pin_net $dump_flop SCE] D ${prefix}_wrap Q "$corr.dump_wrap"] $dump_flop
+    add_cell $wrapped sg13g2_sdfrbpq_1 [concat [flop_pins $datapath_flop] [list D ${prefix}_hold Q "$corr.wrapped"]] \
+      $datapath_flop
+    add_cell $dump sg13g2_sdfrbpq_1 [concat [flop_pins $dump_flop] [list D ${prefix}_wrap Q "$corr.dump_wrap"]] $dump_flop
     stitch_after $wrapped $datapath_flop
     stitch_after $dump $dump_flop
 
@@ -109,8 +153,8 @@ for {set channel 0} {$channel < $chip_channels} {incr channel} {
     # On the I side they carry the held flag too: low when it is set.
     foreach side {i q} {
       set integrator "$corr.integrator_$side\\\[23\\\]\$_DFF_PN0_"
-      set high [pin_net $integrator Q]
-      set next [pin_net "$corr.integrator_$side\\\[22\\\]\$_DFF_PN0_" Q]
+      set high [spare_net [pin_net $integrator Q] $integrator]
+      set next [spare_net [pin_net "$corr.integrator_$side\\\[22\\\]\$_DFF_PN0_" Q] $integrator]
       if {$side eq "i"} {
         add_cell ${prefix}_top_i sg13g2_nor2b_1 [list A $high B_N $next Y ${prefix}_top_i] $integrator
         add_cell ${prefix}_bottom_i sg13g2_nor2b_1 [list A $next B_N $high Y ${prefix}_bottom_i] $integrator
@@ -123,13 +167,14 @@ for {set channel 0} {$channel < $chip_channels} {incr channel} {
 
       # Select by the sum bit beside its dump register
       set dump_register "$corr.dump_$side\\\[23\\\]\$_DFF_PN0_"
-      add_cell ${prefix}_clear_$side sg13g2_mux2_2 [list S [pin_net $dump_register D] A1 ${prefix}_one_$side \
+      set sum [spare_net [pin_net $dump_register D] $dump_register]
+      add_cell ${prefix}_clear_$side sg13g2_mux2_2 [list S $sum A1 ${prefix}_one_$side \
         A0 ${prefix}_zero_$side X ${prefix}_clear_$side] $dump_register
     }
 
     # Flag and dump inputs
-    add_cell ${prefix}_hold sg13g2_a21oi_1 [list A1 ${prefix}_clear_i A2 ${prefix}_clear_q B1 $replica Y ${prefix}_hold] \
-      $wrapped
+    add_cell ${prefix}_hold sg13g2_a21oi_1 [list A1 ${prefix}_clear_i A2 ${prefix}_clear_q \
+      B1 [spare_net $replica $wrapped] Y ${prefix}_hold] $wrapped
     add_cell ${prefix}_wrap sg13g2_nand2_1 [list A ${prefix}_clear_i B ${prefix}_clear_q Y ${prefix}_wrap] $dump
   }
 
@@ -139,10 +184,14 @@ for {set channel 0} {$channel < $chip_channels} {incr channel} {
   for {set bit 0} {$bit < 6} {incr bit} {
     lappend address [pin_net "$path.u_regs.read_address_2\\\[$bit\\\]\$_DFF_PN0_" Q]
   }
+  set address_flop "$path.u_regs.read_address_2\\\[0\\\]\$_DFF_PN0_"
+  set address [lmap net $address {spare_net $net $address_flop}]
   add_cell ${prefix}_decode sg13g2_nand4_1 [list A [lindex $address 5] B [lindex $address 3] C [lindex $address 2] \
     D [lindex $address 1] Y ${prefix}_decode]
-  add_cell ${prefix}_select sg13g2_nor3_1 [list A ${prefix}_decode B [lindex $address 4] C [lindex $address 0] \
-    Y ${prefix}_select]
+  foreach group {epoch wrap} {
+    add_cell ${prefix}_select_$group sg13g2_nor3_1 [list A ${prefix}_decode B [spare_net [lindex $address 4] $address_flop] \
+      C [spare_net [lindex $address 0] $address_flop] Y ${prefix}_select_$group]
+  }
   set dumps {}
   for {set tap 0} {$tap < 5} {incr tap} {
     lappend dumps "$path.g_corr\\\[$tap\\\].u_corr.dump_wrap"
@@ -151,13 +200,15 @@ for {set channel 0} {$channel < $chip_channels} {incr channel} {
     D [lindex $dumps 3] Y ${prefix}_none]
   add_cell ${prefix}_wrap sg13g2_nand2b_1 [list A_N [lindex $dumps 4] B ${prefix}_none Y ${prefix}_wrap]
   foreach bit {0 24 25 26 27 28 29 30 31} {
+    set register "$path.u_regs.reg_rdata\\\[$bit\\\]\$_DFF_PN0_"
     if {$bit == 0} {
       set data ${prefix}_wrap
+      set select ${prefix}_select_wrap
     } else {
-      set data [pin_net "$path.u_epoch.dump_epoch\\\[[expr {$bit - 24}]\\\]\$_DFF_PN0_" Q]
+      set data [spare_net [pin_net "$path.u_epoch.dump_epoch\\\[[expr {$bit - 24}]\\\]\$_DFF_PN0_" Q] $register]
+      set select ${prefix}_select_epoch
     }
-    insert_before ${prefix}_read$bit sg13g2_a21o_1 "$path.u_regs.reg_rdata\\\[$bit\\\]\$_DFF_PN0_" D B1 \
-      [list A1 ${prefix}_select A2 $data X ${prefix}_read${bit}_out]
+    insert_before ${prefix}_read$bit sg13g2_a21o_1 $register D B1 [list A1 $select A2 $data X ${prefix}_read${bit}_out]
   }
 }
 flow_note "[llength $new_cells] cells added"
@@ -179,6 +230,7 @@ set core [$chip getCoreArea]
 set utilization [expr {100 * ($cell_area + $macro_area) / ([$core dx] * [$core dy] / 1e6)}]
 flow_note [format "%d cells resized, %d added, %d removed, %d moved, %d nets rerouted, utilization %.2f%%" \
   $resized $added $removed $moved [llength $rerouted] $utilization]
+set over [check_fanout $rerouted]
 save_stage eco
 
 # Time the edited block
@@ -204,7 +256,7 @@ set file $build_dir/reports/wrap_eco.rpt
 set counts [dict create "cells added" $added "cells resized" $resized "cells removed" $removed \
   "cells moved" $moved "nets rerouted" [llength $rerouted] "clock nets with a new sink" [llength $clock_sinks_added] \
   "clock nets rewired" $clock_rewired "router markers" $markers "antenna violations" $antennas \
-  "wiring faults" $wiring "utilization (%)" [format %.2f $utilization]]
+  "wiring faults" $wiring "nets over the fanout limit" $over "utilization (%)" [format %.2f $utilization]]
 set before [dict create "setup WNS slow (ns)" [dict get $figures before setup] "hold WNS fast (ns)" [dict get $figures before hold]]
 set after [dict create "setup WNS slow (ns)" [dict get $figures after setup] "hold WNS fast (ns)" [dict get $figures after hold]]
 write_wrap_report $file "Partition wrap ECO" $counts $before $after
@@ -218,7 +270,9 @@ foreach scene {slow fast} {
 flow_note "report into $file"
 
 # Fail on what the stage left
-if {$markers || $antennas || $wiring || $moved || $removed} {
-  error "wrap eco: $markers router markers, $antennas antenna violations, $wiring wiring faults, $moved cells moved and $removed removed"
+# The routed utilization must stay inside the floorplan's band.
+if {$markers || $antennas || $wiring || $moved || $removed || $over || $utilization > 64.0} {
+  error [format "wrap eco: %d router markers, %d antenna violations, %d wiring faults, %d cells moved, %d removed, %d nets over the fanout limit, utilization %.2f%%" \
+    $markers $antennas $wiring $moved $removed $over $utilization]
 }
 flow_note "done"
