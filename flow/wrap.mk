@@ -143,3 +143,27 @@ WRAP_CHECK_VARS = CHECKS_BUILD=$(BUILD)/wrap_checks TOP_GRID_CHECKS=$(BUILD)/wra
 
 wrap-%:
 	$(WRAP_MAKE) $(WRAP_CHECK_VARS) $*
+
+# Sign-off checks of the ECO layouts, as continuous integration runs them:
+# the flow checks of the 2.1 levels and the frozen comparison
+WRAP_FLOW_CHECKS := $(FLOW_CHECKS),frozen
+
+wrap-partition-signoff-flow:
+	signoff run -j $(THREADS) signoff/$(PART)_wrap.toml --only $(WRAP_FLOW_CHECKS) --out $(BUILD)/signoff-part-wrap-flow
+
+wrap-top-signoff-flow:
+	signoff run -j $(THREADS) signoff/$(TOP)_wrap.toml --only $(WRAP_FLOW_CHECKS) --out $(BUILD)/signoff-top-wrap-flow
+
+.PHONY: wrap-partition-signoff-flow wrap-top-signoff-flow
+
+# Pictures of the ECO layouts, the new cells marked in red
+doc/img/trk_partition_eco.png: $(WRAP_PART_BUILD)/final.def scripts/eco_picture.py
+	python3 scripts/eco_picture.py --def $< --lef $(SRAM_VIEWS)/lef/$(SRAM).lef \
+	  --mark 'wrap_*' --mark '*u_corr.wrapped*' --mark '*u_corr.dump_wrap*' --out $@
+
+doc/img/tiller_trk_eco.png: $(WRAP_TOP_BUILD)/final.def scripts/eco_picture.py
+	python3 scripts/eco_picture.py --def $< --lef $(PLATFORM)/lef/sg13g2_io.lef --lef $(PLATFORM)/lef/bondpad_70x70.lef \
+	  --lef $(WRAP_PART_BUILD)/abstract/$(PART).lef --mark 'wrap_*' --out $@
+
+wrap-images: doc/img/trk_partition_eco.png doc/img/tiller_trk_eco.png
+.PHONY: wrap-images

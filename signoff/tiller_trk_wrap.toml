@@ -13,8 +13,7 @@ gds = "build/tiller_trk_wrap/final.gds"
 [frozen]
 start = "build/tiller_trk/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*", "wrap_*"]
-reason = "the ECO adds the cells that give the ID register's two low bits their new values (named wrap_*); the fill cells are taken out before the new cells are placed and put back after"
+reason = "the ECO adds two cells (named wrap_*) that give the ID register's two low bits their new values and moves no cell of release 2.1; no metal layer is frozen, since the router lays out the changed nets again"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
@@ -55,9 +54,11 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 name = ["u_pad_irq.u_cell/pad", "u_pad_epoch.u_cell/pad", "u_pad_spi_miso.u_cell/pad"]
 reason = "the board load of 10 pF exceeds the pad's 2.63 pF Liberty limit but lies within its 30 pF tables"
 
-# A stuck data bit in every code SRAM, which the memory BIST must report
+# A stuck data bit in every code SRAM, which the memory BIST must report. The
+# patched sources are made again from the faulty RTL.
 [[fault]]
 patch = "tests/faults/sram_stuck_bit.patch"
+build = "make wrap-sources"
 fails = "bench"
 
 # The pad ring's cells and bond pads have no LEF among the kit's default views

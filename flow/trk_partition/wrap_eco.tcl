@@ -72,8 +72,10 @@ proc nearest_flop {flops x y} {
 # Clock leaf for a new flop beside a 2.1 flop
 # The leaf net of the 2.1 flop serves where it has a free input. Most leaf
 # nets of the dump clock carry eight sinks, the fanout limit, so a new leaf
-# is then hung on the same branch net: a copy of the leaf's inverter, which
-# later new flops of that branch share.
+# is then hung on the same branch net, which later new flops of that branch
+# share. Its inverter is the smallest: with one or two sinks it then
+# switches about as late as its neighbours with eight, where the leaf's own
+# size put its flops 0.1 ns early and took that much setup slack.
 set new_leaves [dict create]
 proc clock_leaf {reference} {
   set leaf [pin_net $reference CLK]
@@ -98,7 +100,7 @@ proc clock_leaf {reference} {
     error "wrap eco: the clock branch $branch_name has no free input"
   }
   set name wrap_leaf[dict size $::new_leaves]
-  add_cell $name [[$driver getMaster] getName] [list A $branch Y $name] [$driver getName]
+  add_cell $name sg13g2_inv_1 [list A $branch Y $name] [$driver getName]
   set net [$::chip findNet net_$name]
   $net setSigType CLOCK
   dict set ::new_leaves $branch_name $net
