@@ -271,11 +271,15 @@ doc-images: doc/img/trk_partition.png doc/img/tiller_trk.png doc/img/grid_north.
 .PHONY: doc-images
 
 # Whole sign-off
-# Both levels are rebuilt from the RTL to GDS, each with its ECO stage. The
-# drop runs' feed points are held to the top's layout, the sign-off command
-# judges each level, and the project's own checks and their deliberate
-# faults follow on the signed-off layouts. The power split and the hand-off
-# come last.
+# Release 2.2 is an ECO on the layouts of release 2.1. Both 2.1 levels are
+# rebuilt from the RTL to GDS, each with its ECO stage, and held to the
+# signed-off runs P12 and T11 by the SHA-256 of their final DEF files, so
+# that they need no second sign-off. The wrap ECO stages then edit them,
+# the drop runs' feed points are held to the top's layout, the sign-off
+# command judges both ECO levels, and the project's own checks and their
+# deliberate faults follow on the ECO layouts (make wrap-NAME runs the 2.1
+# check NAME on them). The power split and the hand-off come last, built
+# from the ECO databases.
 # Every step runs, and the summary names those that failed.
 # Only SIGNOFF PASS passes here, since an open item still leaves the level
 # unsigned.
@@ -295,16 +299,18 @@ top-signoff: $(TOP_BUILD)/final.gds
 	@mkdir -p $(BUILD)/logs
 	$(call signoff_whole,$(TOP))
 
-SIGNOFF_STEPS := test partition-final top feed-points-check \
-  partition-signoff top-signoff \
-  partition-check-floorplan top-check-floorplan top-check-fill top-check-drawn top-check-straps \
-  epoch-partition epoch-top scan-shift-partition scan-shift-top chip-bist flat-timing \
-  current-density-partition current-density-top partition-equiv top-equiv fill-parasitics \
-  epoch-fault scan-shift-fault scan-reset-fault floorplan-fault flat-timing-fault top-check-fill-fault \
-  top-check-keepout-fault top-check-straps-fault top-equiv-fault current-density-fault feed-points-fault \
-  chip-bist-fault fill-parasitics-fault fill-parasitics-nofill-fault partition-eco-limit-fault \
-  power-split handoff power-reports handoff-pad-arcs handoff-manifest-fault handoff-netlist-fault \
-  handoff-abstract-fault handoff-pad-arcs-fault
+SIGNOFF_STEPS := test partition-final top wrap-start-check wrap-sources wrap-partition wrap-top wrap-feed-points-check \
+  wrap-partition-signoff wrap-top-signoff \
+  wrap-partition-check-floorplan top-check-floorplan wrap-top-check-fill wrap-top-check-drawn wrap-top-check-straps \
+  wrap-epoch-partition wrap-epoch-top wrap-scan-shift-partition wrap-scan-shift-top wrap-chip-bist wrap-xcheck-netlist \
+  wrap-flat-timing wrap-current-density-partition wrap-current-density-top wrap-partition-equiv wrap-top-equiv \
+  wrap-fill-parasitics \
+  wrap-start-check-fault wrap-epoch-fault wrap-scan-shift-fault wrap-scan-reset-fault floorplan-fault \
+  wrap-flat-timing-fault wrap-top-check-fill-fault wrap-top-check-keepout-fault wrap-top-check-straps-fault \
+  wrap-top-equiv-fault wrap-current-density-fault wrap-feed-points-fault wrap-chip-bist-fault wrap-fill-parasitics-fault \
+  wrap-fill-parasitics-nofill-fault partition-eco-limit-fault \
+  wrap-power-split wrap-handoff wrap-power-reports wrap-handoff-pad-arcs wrap-handoff-manifest-fault \
+  wrap-handoff-netlist-fault wrap-handoff-abstract-fault wrap-handoff-pad-arcs-fault
 
 signoff:
 	@mkdir -p $(BUILD)/logs

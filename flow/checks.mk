@@ -38,7 +38,8 @@ endef
 # for its minimum length with every clock running.
 XCHECK_SOURCES ?= $(call CHECKS_RTL,rtl)
 XCHECK_MODES := func:0:0 test:1:0 shift:1:1
-xcheck_run = scripts/xcheck/xcheck.py --source $(1) --model $(CHECKS_MODELS) \
+XCHECK_MODELS ?= $(CHECKS_MODELS)
+xcheck_run = scripts/xcheck/xcheck.py --source $(1) --model $(XCHECK_MODELS) \
   --bench tb/xcheck_tb.sv $(addprefix --mode ,$(XCHECK_MODES)) --work $(2) \
   --simulate "$(call CHECK_SIM,xcheck_tb,$(2)/files.f)"
 

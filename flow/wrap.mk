@@ -72,6 +72,7 @@ WRAP_TOP_ENV = BLOCK_BUILD=$(WRAP_TOP_BUILD) ECO_START=$(TOP_BUILD) PART_ABSTRAC
   FLOW_HOOKS=$(PNR_HOOKS) THREADS=$(THREADS)
 
 $(WRAP_TOP_BUILD)/eco.sha: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(WRAP_PART_BUILD)/abstract/$(PART).lef \
+  $(WRAP_PART_BUILD)/abstract/$(PART)_slow.lib $(WRAP_PART_BUILD)/abstract/$(PART)_fast.lib \
   $(tiller_trk_FLOW) flow/$(TOP)/wrap_eco.tcl flow/lib/eco.tcl flow/lib/wrap.tcl FORCE
 	$(call stamp_inputs,$(WRAP_TOP_ENV))
 
@@ -131,7 +132,7 @@ WRAP_CHECK_VARS = CHECKS_BUILD=$(BUILD)/wrap_checks TOP_GRID_CHECKS=$(BUILD)/wra
   EPOCH_TOP_NETLIST="$(WRAP_TOP_BUILD)/final.v $(WRAP_PART_BUILD)/final.v" \
   SCAN_PART_NETLIST=$(WRAP_PART_BUILD)/final.v \
   SCAN_TOP_NETLIST="$(WRAP_TOP_BUILD)/final.v $(WRAP_PART_BUILD)/final.v" \
-  XCHECK_NETLIST="$(WRAP_TOP_BUILD)/final.v $(WRAP_PART_BUILD)/final.v" \
+  XCHECK_NETLIST="$(WRAP_TOP_BUILD)/final.v $(WRAP_PART_BUILD)/final.v" XCHECK_MODELS="$(CHECKS_MODELS) tb/physical_cells.v" \
   CHIP_BIST_TOP_NETLIST=$(WRAP_TOP_BUILD)/final.v CHIP_BIST_PART_NETLIST=$(WRAP_PART_BUILD)/final.v \
   CHIP_BIST_BENCH="$(WRAP_SRC)/tb/trk_tb_pkg.sv $(WRAP_SRC)/tb/tiller_trk_tb.sv" CHIP_BIST_INCLUDE=$(WRAP_SRC) \
   FLAT_TOP_NETLIST=$(WRAP_TOP_BUILD)/final.v FLAT_TOP_SPEF=$(WRAP_TOP_BUILD)/final.spef \

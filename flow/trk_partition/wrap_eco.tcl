@@ -55,6 +55,68 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -start_incremental
 
+# Driver of a net and its output pin
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "wrap eco: [$net getName] has no driver"
+}
+proc driver_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getMTerm] getName]
+    }
+  }
+}
+
+# Select net of one epoch bit in the read logic
+# The two-input cell that the epoch flop (or a buffer of it) feeds, and
+# whose output reaches the read data register within four cells, takes the
+# select on its other input. The net returned is that input's, traced back
+# through buffers.
+proc epoch_select {flop register} {
+  set target [[$::chip findInst $register] findITerm D]
+  foreach net [buffered_nets [pin_net $flop Q]] {
+    foreach iterm [$net getITerms] {
+      set gate [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^sg13g2_(nand2|and2)_} [[$gate getMaster] getName]]} {
+        continue
+      }
+      if {![reaches $gate $target 4]} {
+        continue
+      }
+      foreach other [$gate getITerms] {
+        if {[$other isInputSignal] && $other ne $iterm} {
+          set select [$other getNet]
+          while {[string match "sg13g2_buf_*" [[[driver_of $select] getMaster] getName]]} {
+            set select [[[driver_of $select] findITerm A] getNet]
+          }
+          return [$select getName]
+        }
+      }
+    }
+  }
+  error "wrap eco: no select of $flop found before $register"
+}
+proc reaches {gate target depth} {
+  if {[string match "sg13g2_sdf*" [[$gate getMaster] getName]]} {
+    return 0
+  }
+  set net [[$gate findITerm [driver_pin $gate]] getNet]
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $target} {
+      return 1
+    }
+    if {$depth > 1 && [$iterm isInputSignal] && [reaches [$iterm getInst] $target [expr {$depth - 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Nearest flop of a group to a point
 proc nearest_flop {flops x y} {
   set best ""
@@ -70,41 +132,40 @@ proc nearest_flop {flops x y} {
 }
 
 # Clock leaf for a new flop beside a 2.1 flop
-# The leaf net of the 2.1 flop serves where it has a free input. Most leaf
-# nets of the dump clock carry eight sinks, the fanout limit, so a new leaf
-# is then hung on the same branch net, which later new flops of that branch
-# share. Its inverter is the smallest: with one or two sinks it then
-# switches about as late as its neighbours with eight, where the leaf's own
-# size put its flops 0.1 ns early and took that much setup slack.
+# Each new flop takes its clock one buffer later than the 2.1 flops beside
+# it: the sum's sign bit reaches the flags late in the cycle, and the fill
+# of the finished layout took the last 0.2 ns of their setup. The new leaf
+# hangs on the branch net of the 2.1 flop's leaf, as a copy of the leaf's
+# inversion in the smallest inverter, followed by the smallest buffer. Where
+# the branch has no free input, a later flop shares the branch's last new
+# leaf. Every new leaf has one or two flops, far below the eight of a 2.1
+# leaf, so the buffer adds about its own delay.
 set new_leaves [dict create]
+set leaf_count 0
 proc clock_leaf {reference} {
-  set leaf [pin_net $reference CLK]
-  if {[fanout $leaf] < $::fanout_limit} {
-    return $leaf
-  }
-  set driver ""
-  foreach iterm [$leaf getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  set branch [[$driver findITerm A] getNet]
+  set branch [[[driver_of [pin_net $reference CLK]] findITerm A] getNet]
   set branch_name [$branch getName]
-  if {[dict exists $::new_leaves $branch_name]} {
-    set net [dict get $::new_leaves $branch_name]
-    if {[fanout $net] < $::fanout_limit} {
-      return $net
-    }
-  }
   if {[fanout $branch] >= $::fanout_limit} {
-    error "wrap eco: the clock branch $branch_name has no free input"
+    if {![dict exists $::new_leaves $branch_name]} {
+      error "wrap eco: the clock branch $branch_name has no free input"
+    }
+    set net [dict get $::new_leaves $branch_name]
+    if {[fanout $net] >= $::fanout_limit} {
+      error "wrap eco: the new leaves of $branch_name are full"
+    }
+    return $net
   }
-  set name wrap_leaf[dict size $::new_leaves]
-  add_cell $name sg13g2_inv_1 [list A $branch Y $name] [$driver getName]
-  set net [$::chip findNet net_$name]
-  $net setSigType CLOCK
+  set leaf wrap_leaf$::leaf_count
+  set delay wrap_delay$::leaf_count
+  incr ::leaf_count
+  set near [[driver_of [pin_net $reference CLK]] getName]
+  add_cell $leaf sg13g2_inv_1 [list A $branch Y $leaf] $near
+  add_cell $delay sg13g2_buf_1 [list A $leaf X $delay] $reference
+  foreach name [list net_$leaf net_$delay] {
+    [$::chip findNet $name] setSigType CLOCK
+  }
+  set net [$::chip findNet net_$delay]
   dict set ::new_leaves $branch_name $net
-  flow_note "clock: $name on $branch_name beside [$driver getName]"
   return $net
 }
 
@@ -175,9 +236,11 @@ for {set channel 0} {$channel < $chip_channels} {incr channel} {
     }
 
     # Flag and dump inputs
-    add_cell ${prefix}_hold sg13g2_a21oi_1 [list A1 ${prefix}_clear_i A2 ${prefix}_clear_q \
+    # Cells of drive 2 give the flops' D pins a sharp edge, which shortens
+    # their setup time by about 0.05 ns.
+    add_cell ${prefix}_hold sg13g2_a21oi_2 [list A1 ${prefix}_clear_i A2 ${prefix}_clear_q \
       B1 [spare_net $replica $wrapped] Y ${prefix}_hold] $wrapped
-    add_cell ${prefix}_wrap sg13g2_nand2_1 [list A ${prefix}_clear_i B ${prefix}_clear_q Y ${prefix}_wrap] $dump
+    add_cell ${prefix}_wrap sg13g2_nand2_2 [list A ${prefix}_clear_i B ${prefix}_clear_q Y ${prefix}_wrap] $dump
   }
 
   # Read term of DUMP_STATUS at address 0x2E
@@ -190,10 +253,30 @@ for {set channel 0} {$channel < $chip_channels} {incr channel} {
   set address [lmap net $address {spare_net $net $address_flop}]
   add_cell ${prefix}_decode sg13g2_nand4_1 [list A [lindex $address 5] B [lindex $address 3] C [lindex $address 2] \
     D [lindex $address 1] Y ${prefix}_decode]
-  foreach group {epoch wrap} {
-    add_cell ${prefix}_select_$group sg13g2_nor3_1 [list A ${prefix}_decode B [spare_net [lindex $address 4] $address_flop] \
-      C [spare_net [lindex $address 0] $address_flop] Y ${prefix}_select_$group]
+  add_cell ${prefix}_select sg13g2_nor3_1 [list A ${prefix}_decode B [spare_net [lindex $address 4] $address_flop] \
+    C [spare_net [lindex $address 0] $address_flop] Y ${prefix}_select]
+
+  # Give the epoch byte to DUMP_STATUS too
+  # The read logic of 2.1 ANDs every bit of the epoch byte with one select
+  # net, on for the dump words that carry the byte. An OR with the new
+  # address at that net's driver adds 0x2E to them.
+  set roots {}
+  for {set bit 0} {$bit < 8} {incr bit} {
+    lappend roots [epoch_select "$path.u_epoch.dump_epoch\\\[$bit\\\]\$_DFF_PN0_" \
+      "$path.u_regs.reg_rdata\\\[[expr {$bit + 24}]\\\]\$_DFF_PN0_"]
   }
+  set roots [lsort -unique $roots]
+  if {[llength $roots] != 1} {
+    error "wrap eco: the epoch byte of channel $channel has [llength $roots] select nets"
+  }
+  set root [$chip findNet [lindex $roots 0]]
+  set driver [driver_of $root]
+  set output [$driver findITerm [driver_pin $driver]]
+  $output disconnect
+  $output connect [odb::dbNet_create $chip net_${prefix}_epoch_select]
+  add_cell ${prefix}_epoch_select sg13g2_or2_1 [list A net_${prefix}_epoch_select B ${prefix}_select X $root] \
+    [$driver getName]
+  flow_note "read: [$root getName] selects the epoch byte of channel $channel"
   set dumps {}
   for {set tap 0} {$tap < 5} {incr tap} {
     lappend dumps "$path.g_corr\\\[$tap\\\].u_corr.dump_wrap"
@@ -201,17 +284,8 @@ for {set channel 0} {$channel < $chip_channels} {incr channel} {
   add_cell ${prefix}_none sg13g2_nor4_1 [list A [lindex $dumps 0] B [lindex $dumps 1] C [lindex $dumps 2] \
     D [lindex $dumps 3] Y ${prefix}_none]
   add_cell ${prefix}_wrap sg13g2_nand2b_1 [list A_N [lindex $dumps 4] B ${prefix}_none Y ${prefix}_wrap]
-  foreach bit {0 24 25 26 27 28 29 30 31} {
-    set register "$path.u_regs.reg_rdata\\\[$bit\\\]\$_DFF_PN0_"
-    if {$bit == 0} {
-      set data ${prefix}_wrap
-      set select ${prefix}_select_wrap
-    } else {
-      set data [spare_net [pin_net "$path.u_epoch.dump_epoch\\\[[expr {$bit - 24}]\\\]\$_DFF_PN0_" Q] $register]
-      set select ${prefix}_select_epoch
-    }
-    insert_before ${prefix}_read$bit sg13g2_a21o_1 $register D B1 [list A1 $select A2 $data X ${prefix}_read${bit}_out]
-  }
+  insert_before ${prefix}_read0 sg13g2_a21o_1 "$path.u_regs.reg_rdata\\\[0\\\]\$_DFF_PN0_" D B1 \
+    [list A1 ${prefix}_select A2 ${prefix}_wrap X ${prefix}_read0_out]
 }
 flow_note "[llength $new_cells] cells added"
 
