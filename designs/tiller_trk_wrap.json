@@ -83,7 +83,8 @@
       "+test=resets +verilator+rand+reset+2",
       "+test=frontend",
       "+test=bist",
-      "+test=testmode"
+      "+test=testmode",
+      "+test=wrap"
     ]
   },
   "spec": "doc/spec.rst",

@@ -73,7 +73,8 @@
       "+test=resets +verilator+rand+reset+2",
       "+test=frontend",
       "+test=bist",
-      "+test=testmode"
+      "+test=testmode",
+      "+test=wrap"
     ],
     "instance": "dut.u_part_nw"
   },
