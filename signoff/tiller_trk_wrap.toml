@@ -61,6 +61,36 @@ patch = "tests/faults/sram_stuck_bit.patch"
 build = "make wrap-sources"
 fails = "bench"
 
+# The bench of release 2.2 on the RTL of 2.1, which reads ID 0x54524B01 and
+# has no DUMP_STATUS
+[[fault]]
+name = "release_2_1_rtl"
+build = "cp -r rtl/. build/wrap/rtl/"
+fails = "bench"
+
+# WRAP stuck at 0, set by the last slot alone, and not restarted at the dump
+[[fault]]
+patch = "tests/faults/wrap_stuck_zero.patch"
+fails = "bench:run/test=wrap"
+
+[[fault]]
+patch = "tests/faults/wrap_last_slot.patch"
+fails = "bench:run/test=wrap"
+
+[[fault]]
+patch = "tests/faults/wrap_no_restart.patch"
+fails = "bench:run/test=wrap"
+
+# Integrators that saturate in place of wrapping, and WRAP kept through
+# CHANNEL_RESET
+[[fault]]
+patch = "tests/faults/wrap_saturate.patch"
+fails = "bench:run/test=wrap"
+
+[[fault]]
+patch = "tests/faults/wrap_reset_kept.patch"
+fails = "bench:run/test=wrap"
+
 # The pad ring's cells and bond pads have no LEF among the kit's default views
 [platform]
 lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
