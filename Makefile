@@ -300,7 +300,7 @@ top-signoff: $(TOP_BUILD)/final.gds
 	$(call signoff_whole,$(TOP))
 
 SIGNOFF_STEPS := test partition-final top wrap-start-check wrap-sources wrap-partition wrap-top wrap-feed-points-check \
-  wrap-partition-signoff wrap-top-signoff \
+  wrap-signoff \
   wrap-partition-check-floorplan top-check-floorplan wrap-top-check-fill wrap-top-check-drawn wrap-top-check-straps \
   wrap-epoch-partition wrap-epoch-top wrap-scan-shift-partition wrap-scan-shift-top wrap-chip-bist wrap-xcheck-netlist \
   wrap-flat-timing wrap-current-density-partition wrap-current-density-top wrap-partition-equiv wrap-top-equiv \

@@ -342,3 +342,160 @@ checked and hold.
      - Top runs: beam bus equal in every cycle. With the fourth stage's gate
        held closed, the same run reports the beam bus different in 44,436
        cycles.
+
+Release 2.2 wrap flag and revision
+----------------------------------
+
+Release 2.2 adds ``DUMP_STATUS`` with the ``WRAP`` flag to every channel and
+the revision byte 0x02 to ``ID``, as a functional ECO on the signed-off
+layouts of release 2.1 (runs P12 and T11). The requirements, the new
+interface text, the reference model, the RTL patch and the ECO plan were
+reviewed before the ECO was run. The reviewer had no part in the change and
+worked each case through the 2.1 RTL and netlists: cycle traces of a start,
+a stop, a soft reset in mid-integration and the first epoch after an enable;
+an exhaustive comparison of the wrap rules over every 24-bit integrator value
+and every one of the 513 (accumulate, code, wipe) cases; and static timing of
+the 2.1 netlist with the new cells added, on the 2.1 parasitics. The plan
+then changed as the table says. Figures of the plan's first version are
+estimates from that timing; the covering runs give the measured ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 32 26
+
+   * - Case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - W1. Copying the resynthesised fan-in cones brings 60 new 24-bit
+       carry chains into each partition (about 13,500 to 24,000 um2), where
+       8,679 um2 is left below 64.0%, and replacing the read-data cones
+       removes 2.1 cells, which the frozen placement comparison fails.
+     - high
+     - The ECO stage takes the nets that 2.1 already computes, found through
+       the registers that they feed: the sum's bit 23 at the D pin of
+       ``dump_x[23]``, bits 23 and 22 of each integrator at its flops, and
+       the read data at the D pins of ``reg_rdata``. No adder is copied and
+       no 2.1 cell is removed.
+     - [frozen] placement and clock_tree, the ``utilisation_pct`` goal,
+       equiv and ``make wrap-partition-equiv`` (run P13)
+   * - W2. At index 0 the largest product is 56, so an integration of
+       125,000 slots (56 x 125,000 = 7,000,000) never wraps, against the
+       2.1 interface's "about 120,000 slots".
+     - medium
+     - The interface states 149,797 slots at index 0, and 70 (about
+       120,000 slots) only where the table reaches it. The tests use
+       149,797 and 149,796 slots.
+     - The bench's wrap run (EPOCH_LENGTH 149,796 and 149,795)
+   * - W3. CI ran only the 2.1 function, so a broken RTL or bench patch
+       would pass it.
+     - high
+     - CI's function lane runs lock, design, bench, coverage and mutants of
+       ``trk_partition_wrap`` and ``tiller_trk_wrap``.
+     - ``.ci/run``
+   * - W4. No wrap can come in the first slot after a dump (the integrator
+       is 0 and a term at most 128), so a flag that is not restarted shows
+       only in the dump after.
+     - medium
+     - The bench reads the dump after a last-slot wrap, whose own
+       integration does not wrap.
+     - The bench's wrap run, and the fault with ``WRAP`` not restarted
+   * - W5. ``tiller_trk_eco`` names release 1.1's grid ECO, whose figures
+       stand in ``runs/signoff.csv``.
+     - low
+     - The levels are named ``trk_partition_wrap`` and ``tiller_trk_wrap``.
+     - The ``record`` check
+   * - W6. The plan's logic misses setup. One sticky and one dump flop a
+       channel put five cells after the sum bit, where the integrator's D
+       has one: every new D pin came out at -0.32 ns or worse in the
+       review's timing, and the first ECO stage measured -1.10 ns. The I
+       and Q registers of a correlator lie 23 to 668 um apart.
+     - high
+     - The RTL keeps a sticky flag and a dump flag in every correlator, so
+       the sum bit only selects between values made early from bits 23 and
+       22 and the held flag, and one cell of drive 2 follows before each D
+       pin. The flops stand midway between the I and Q dump registers.
+       ``DUMP_STATUS`` ORs the five dump flags on the read side, which has
+       over 1 ns of slack. With the fill counted the flags still missed the
+       bar (+0.007 ns), so each new flop takes its clock from a leaf of its
+       own, one small buffer after its neighbours' (about 0.11 ns).
+     - The ECO stage's report, sign-off ``slack`` and the setup goals,
+       ``make wrap-flat-timing`` and ``make wrap-fill-parasitics`` (+0.162
+       ns with fill against +0.15 ns)
+   * - W7. Ten flops a channel do not fit the plan's 3,500 to 4,000 um2,
+       close to the band's 64.0%, and the first stage stopped on no limit
+       of area.
+     - medium
+     - The stage stops on utilization over 64.0%. The epoch byte of
+       ``DUMP_STATUS`` takes one OR at the 2.1 select net of the epoch byte
+       in place of eight AND-OR cells a channel, which pays for the clock
+       leaves: 478 cells, 63.97%.
+     - ``utilisation_pct`` goal, ``make wrap-partition-check-floorplan``
+   * - W8. Every planned wrap falls in the last slot of its integration,
+       so a flag stuck at 0 or set by the last slot alone passes the
+       planned cases, and with a constant code all five taps wrap together.
+     - medium
+     - The wrap run has four long integrations: two lengthened by the
+       write of ``EPOCH_LENGTH`` (150,140 and 150,139 slots), in which the
+       wrap comes before the last slot, then 149,797 and 149,796 slots. A
+       flag of one correlator alone is still masked, since the five taps of
+       a coherent channel wrap in the same slot; it is listed in the
+       README.
+     - The faults with ``WRAP`` stuck at 0 and set only by the last slot
+       (both fail the wrap run), and the mutants
+   * - W9. While ``CHANNEL_RESET`` holds a channel its reads return 0, and
+       a stopped channel dumps 0, so a dump flag without reset passes a
+       read made in reset or after the next epoch.
+     - low
+     - The wrap run reads ``DUMP_STATUS`` right after the soft reset,
+       before the next epoch.
+     - The fault with the flag kept through ``CHANNEL_RESET`` fails the
+       wrap run
+   * - W10. A fault patch of ``rtl/`` does not reach the patched copies
+       under the build folder that the wrap designs read.
+     - medium
+     - Every fault of the wrap configurations remakes the patched sources
+       (``make wrap-sources``), and the wrap faults patch the copies.
+     - The ``faults`` check of both wrap configurations
+   * - W11. None of the project's own checks ran on the ECO layouts in the
+       plan, so a cut scan chain or a dump flop on the wrong clock would
+       pass sign-off.
+     - medium
+     - ``make wrap-NAME`` runs each 2.1 check on the ECO's netlists, runs
+       and patched bench, and ``make signoff`` runs them all.
+     - Scan shift, epoch stages, floorplan, flat timing, fill parasitics,
+       current density, chip BIST and the four-state check on the ECO
+   * - W12. CI through routing, equivalence, the early check and the
+       floorplan script for the wrap levels did not fit the 2.1 lanes' half
+       hour.
+     - medium
+     - The flow lane builds the 2.1 levels and the top's ECO, a partition
+       lane the partition's ECO beside it, and the 2.1 own checks leave CI
+       for ``make signoff``.
+     - ``.ci/run`` on a clean clone, its time in the release record
+   * - W13. The 2.1 bench runs already take 97 s against the design's 40 s,
+       and each wrap integration adds about 150,000 core cycles to every
+       gate simulation and mutant.
+     - low
+     - All 24 channels share the epochs of one run, ``test=wrap``, with six
+       roles in each partition. The runs take 129 s at the partition and
+       132 s at the top (30 s of it the wrap run); the 40 s of the design
+       files is left as it was and the excess is listed.
+     - The bench's time note in the wrap sign-off runs
+   * - W14. The specification still described one flag pair a channel.
+     - low
+     - The specification describes the flags per correlator and why.
+     - This review of the specification against the patch
+   * - W15. ``runs/signoff.csv`` had no rows for the two new levels, so
+       their first release run would fail the record check.
+     - low
+     - Both levels are run once with ``--record`` before the release.
+     - ``record`` in the release run
+
+Checked and holding: the flag clears with the integrators on the same
+datapath edge in every trace, and a channel that is not running dumps
+``WRAP`` = 0; the rule with bits 23 and 22, the RTL's sign rule and the true
+overflow agree in every case of the exhaustive comparison; the epoch byte and
+``WRAP`` load on the same dump edge, so a read across a dump is consistent;
+the new scan links hold in shift mode; the top's ``rdata[0]`` and
+``rdata[1]`` keep over 1 ns of setup.

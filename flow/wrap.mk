@@ -120,7 +120,18 @@ wrap-top-signoff: wrap-top
 	@mkdir -p $(BUILD)/logs
 	$(call signoff_whole,$(TOP)_wrap)
 
-.PHONY: wrap-partition-signoff wrap-top-signoff
+# Both levels at once, each with its own jobs, since neither reads the
+# other's run
+wrap-signoff: wrap-partition wrap-top
+	$(WRAP_MAKE) $(WRAP_PART_BUILD)/synth.v $(WRAP_TOP_BUILD)/synth.v
+	@mkdir -p $(BUILD)/logs
+	( $(call signoff_whole,$(PART)_wrap) ) & partition=$$!; \
+	( $(call signoff_whole,$(TOP)_wrap) ); top=$$?; \
+	wait $$partition; partition=$$?; \
+	echo "wrap-signoff: $(PART)_wrap exit $$partition, $(TOP)_wrap exit $$top"; \
+	[ $$partition -eq 0 ] && [ $$top -eq 0 ]
+
+.PHONY: wrap-partition-signoff wrap-top-signoff wrap-signoff
 
 # Checks of 2.1 on the ECO
 # make wrap-NAME runs the 2.1 target NAME on the ECO's netlists, parasitics,

@@ -136,10 +136,12 @@ proc nearest_flop {flops x y} {
 # it: the sum's sign bit reaches the flags late in the cycle, and the fill
 # of the finished layout took the last 0.2 ns of their setup. The new leaf
 # hangs on the branch net of the 2.1 flop's leaf, as a copy of the leaf's
-# inversion in the smallest inverter, followed by the smallest buffer. Where
-# the branch has no free input, a later flop shares the branch's last new
-# leaf. Every new leaf has one or two flops, far below the eight of a 2.1
-# leaf, so the buffer adds about its own delay.
+# inversion in the smallest inverter, followed by a buffer of drive 2, since
+# one of drive 1 left five clock pins at 177 ps of slew, over the 150 ps
+# allowed at the typical corner. Where the branch has no free input, a
+# later flop shares the branch's last new leaf. Every new leaf has one or
+# two flops, far below the eight of a 2.1 leaf, so the buffer adds about
+# its own delay.
 set new_leaves [dict create]
 set leaf_count 0
 proc clock_leaf {reference} {
@@ -160,7 +162,7 @@ proc clock_leaf {reference} {
   incr ::leaf_count
   set near [[driver_of [pin_net $reference CLK]] getName]
   add_cell $leaf sg13g2_inv_1 [list A $branch Y $leaf] $near
-  add_cell $delay sg13g2_buf_1 [list A $leaf X $delay] $reference
+  add_cell $delay sg13g2_buf_2 [list A $leaf X $delay] $reference
   foreach name [list net_$leaf net_$delay] {
     [$::chip findNet $name] setSigType CLOCK
   }
