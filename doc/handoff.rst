@@ -21,7 +21,11 @@ sign-off run in ``build/signoff/tiller_trk``, judged by
 sign-off run read. The figures in this document are those of release 2.1,
 from the partition's run P12 and the top's run T11, which passed with the
 release bars in one ``make release RUN_NAME=P12-T11``. The hand-off folders
-were built in that run, and their manifests name it.
+were built in that run, and their manifests name it. From release 2.2 the
+hand-off is built from the ECO levels (``build/trk_partition_wrap``,
+``build/tiller_trk_wrap`` and their runs under
+``signoff/trk_partition_wrap.toml`` and ``signoff/tiller_trk_wrap.toml``),
+and its manifests name the release's runs.
 
 To hand off another top, set ``HANDOFF_TOP_BUILD``, ``HANDOFF_TOP_RUN_DIR``
 and ``HANDOFF_TOP_CONFIG`` to its folder, its sign-off run and its

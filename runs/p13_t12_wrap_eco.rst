@@ -1,0 +1,104 @@
+P13 and T12: release 2.2, the wrap flag as a functional ECO
+===========================================================
+
+Release 2.2 adds ``DUMP_STATUS`` with the ``WRAP`` flag to every channel
+and the revision byte 0x02 to ``ID``. It is a functional ECO on the finished
+databases of release 2.1 (P12, T11): ``make wrap-sources`` patches copies of
+the RTL and bench (``eco/wrap_rtl.patch``, ``eco/wrap_bench.patch``), and
+the stages ``flow/trk_partition/wrap_eco.tcl`` and
+``flow/tiller_trk/wrap_eco.tcl`` edit ``build/trk_partition/final.odb`` and
+``build/tiller_trk/final.odb``. The 2.1 finish, stream and view rules then
+make the ECO levels in ``build/trk_partition_wrap`` and
+``build/tiller_trk_wrap``. Their sign-off configurations are
+``signoff/trk_partition_wrap.toml`` (P13) and ``signoff/tiller_trk_wrap.toml``
+(T12).
+
+The partition edit
+------------------
+
+The stage takes every signal of the change from a net of 2.1, found through
+the registers that it feeds: the sum's bit 23 at the D pin of each
+``dump_x[23]`` register, bits 23 and 22 of each integrator at its flops, the
+epoch replica, the second read address stage, and the epoch byte's select in
+the read logic (the input, other than the epoch bit, of the two-input cell
+between each ``dump_epoch`` flop and its read data register; one net a
+channel, checked to be the same for all eight bits). No adder is copied and
+no 2.1 cell is removed, resized or moved.
+
+Four cuts were timed in the stage:
+
+================================================ ============ ================
+Cut                                              Setup (stage) With fill (check)
+================================================ ============ ================
+One sticky and one dump flop a channel, OR of    -1.096 ns    not run
+the ten integrators' flags (XOR, AOI, NAND, OR)
+A flag pair a correlator, XOR and AOI22          -0.885 ns    not run
+A flag pair a correlator, the sum bit as a       +0.201 ns    +0.007 ns
+multiplexer select, flops midway between I and Q
+The same, each new flop on a leaf of its own one +0.347 ns    +0.160 ns
+buffer later, drive-2 cells at the D pins
+================================================ ============ ================
+
+The first cut put five cells after the sum bit and an OR of ten late signals
+into one flop, with the I and Q integrators of a correlator up to 470 um
+apart. The last cut adds, per channel, ten flops (a sticky ``wrapped`` on
+the datapath clock and a ``dump_wrap`` on the dump clock in each
+correlator), the decode of address 0x2E, an OR of the five dump flags for
+bit 0 and one OR at the epoch byte's select. Fill took 0.19 ns of the flags'
+setup: the sum bit is among the cycle's latest signals, so each new flop
+takes its clock from a new leaf (the smallest inverter on the branch of its
+neighbours' leaf, then a buffer of drive 2), about 0.11 ns after its
+neighbours. A buffer of drive 1 there left five clock pins at 177 ps of slew
+at the typical corner, over the 150 ps allowed, in the first whole sign-off
+of the partition, which was stopped.
+
+Every new input joins a net of its signal with a free input below the
+fanout limit of 8; where all are full, one sink of the nearest net moves to
+a new buffer beside it (10 buffers). The leaves of the dump clock all
+carry eight sinks, which is why the new flops need leaves of their own.
+
+From ``build/trk_partition_wrap/reports/wrap_eco.rpt``::
+
+   Partition wrap ECO
+   cells added                             478
+   cells resized                             0
+   cells removed                             0
+   cells moved                               0
+   nets rerouted                           880
+   clock nets with a new sink              106
+   clock nets rewired                       53
+   router markers                            0
+   antenna violations                        0
+   wiring faults                             0
+   nets over the fanout limit                0
+   utilization (%)                       63.98
+                                        before      after
+   setup WNS slow (ns)                   0.707      0.347
+   hold WNS fast (ns)                    0.067      0.067
+
+The 478 cells: 60 ``sg13g2_sdfrbpq_1``, 60 ``sg13g2_mux2_2``, 66
+``sg13g2_nand2b_1``, 60 ``sg13g2_nor2b_1``, 60 ``sg13g2_nor2_1``, 30
+``sg13g2_a21oi_2``, 30 ``sg13g2_nand2_2``, 36 ``sg13g2_inv_1`` and 36
+``sg13g2_buf_2`` (the clock leaves), 10 ``sg13g2_buf_2`` (split nets), and
+per channel one ``nand4``, ``nor3``, ``nor4``, ``or2`` and ``a21o``. The
+new flops join their channel's chains after a neighbour on the same branch:
+the chains grow from 2,495, 2,495 and 2,496 flops to 2,521, 2,507 and 2,518.
+
+The top edit
+------------
+
+Bit 26 of the top's read data is 1 for ``ID`` alone, so the net at the D pin
+of ``u_top_regs.rdata[26]`` is the ``ID`` decode. A ``sg13g2_nor2b_1`` clears
+bit 0 with it and a ``sg13g2_or2_1`` sets bit 1. From
+``build/tiller_trk_wrap/reports/wrap_eco.rpt``: 2 cells added, 0 resized,
+removed or moved, 5 nets rerouted, no router marker; functional setup at
+slow +0.344 ns before and +0.343 ns after in the stage, hold +0.116 ns. The
+two read data bits keep +0.99 and +1.34 ns of setup.
+
+Sign-off
+--------
+
+Both configurations include the locked limits unchanged, hold ports, pins,
+pin order, outline, placement and the clock tree of 2.1 ([frozen], start
+the 2.1 final DEF), and prove equivalence with the synthesis of the patched
+RTL. The figures were recorded with ``--record``.

@@ -9,47 +9,44 @@ front end, the beamformer and the SPI slave.
 
 ![Tiller-TRK top after routing](doc/img/tiller_trk.png)
 
-This is release 2.1, built by one `make release` from a clean clone of
-commit 1a9fc02 (runs P12 and T11). The commits after it change only records,
-documents, pictures, the tool notes and the trial target `make
-clock-hold-trial`. It restores the setup margin that the metal fill takes.
-With the fill counted as grounded metal at sign-off's capacitance scaling,
-functional setup at the slow corner is +0.498 ns in the partition, +0.271 ns
-at the top and +0.271 ns flat, against -0.088, +0.078 and +0.007 ns on the
-2.0 layouts and the goal of +0.15 ns. The chip draws 210.5 mW at the typical
-corner over the tracking window (209.2 mW in 2.0, goal 250 mW). The RTL is
-that of 2.0, and the function is held by the locked testbench.
+This is release 2.2. It adds `DUMP_STATUS` (channel register 0x2E) with the
+`WRAP` flag, which tells the host that an integrator wrapped in the
+integration that a dump closes, and the chip revision 0x02 in the low byte
+of `ID`. The change is a functional ECO on the signed-off databases of
+release 2.1 (runs P12 and T11), whose RTL, bench, constraints and scripts
+stay as they are: the RTL and bench changes are patches in `eco/` that make
+applies to copies (`make wrap-sources`), and the ECO stages edit the 2.1
+final databases (`flow/<level>/wrap_eco.tcl`). Each ECO level has its own
+sign-off configuration, `signoff/trk_partition_wrap.toml` (run P13) and
+`signoff/tiller_trk_wrap.toml` (run T12), with the same locked limits and a
+[frozen] table. The record is `runs/p13_t12_wrap_eco.rst`, and the design
+review's release 2.2 section gives the cases that shaped it.
 
-- Analysis F1 (`runs/f1_fill_paths.rst`) split the 2.0 partition's fill
-  cost of 0.366 ns into the 0.181 ns that the fill cost in 1.1, 0.028 ns
-  from the lower outline and denser routing, and 0.157 ns from the ECO
-  stage's downsizing of the reset recovery chains. The chip's fill over the
-  partitions costs nothing.
-- The ECO stage of each level no longer sizes cells down or removes
-  buffers, and it repairs setup with the fill of its routed layout drawn
-  into the database (trials Y1 and Y2, `runs/y1_y2_fill_timing.rst`).
-- `make fill-parasitics` times every level and the flat chip at sign-off's
-  scaling and fails below +0.15 ns of functional setup with fill. Its fault
-  target fails on a layout whose worst paths were sized down.
-- The outline and die are those of 2.0: the routed partition with the
-  repairs in place fills 63.5% of its outline, the middle of the band.
+![Partition of release 2.2, the ECO's cells in red](doc/img/trk_partition_eco.png)
 
-`make release RUN_NAME=P12-T11` passed in one unbroken run, from an empty
-build folder: SIGNOFF PASS at `trk_partition` (P12) and `tiller_trk` (T11)
-with the release bars and the locked limits and bench compared, and every
-own check, deliberate fault, hand-off view, power report and the power split
-passed. `signoff/pending` is empty. The record is
-`runs/p12_t11_release.rst`.
+- Each correlator holds a sticky wrap flag and a dump flag, and the sum's
+  sign bit only selects between values made early from the integrator's
+  bits 23 and 22: 478 cells in each partition, no 2.1 cell moved, resized
+  or removed, 63.98% routed utilization. The top takes two cells.
+- Functional setup at the slow corner with the metal fill counted is
+  +0.160 ns in the partition, +0.270 ns at the top and +0.160 ns flat
+  (`make wrap-fill-parasitics`, goal +0.15 ns).
+- The 2.2 bench adds one run, `test=wrap`, with all 24 channels in four long
+  integrations; it fails on the 2.1 RTL and on five faulty RTLs.
 
-Release 2.0 (commit 881b441, runs P11, T10 and T10b), release 1.1 (commit
-0e5c8b9, runs P10, T9 and E5, with the grid ECO and its configuration
+Release 2.1 (commit 1a9fc02, runs P12 and T11), release 2.0 (commit
+881b441, runs P11, T10 and T10b), release 1.1 (commit 0e5c8b9, runs P10, T9
+and E5, with the grid ECO and its configuration
 `signoff/tiller_trk_eco.toml`) and release 1.0 (commit a656013) stay
-buildable from their commits.
+buildable from their commits. `make release` on this commit rebuilds 2.1
+and holds its final DEFs to P12 and T11 by SHA-256 (`eco/start.sha256`)
+before the ECO starts.
 
 ## RTL freeze
 
 The RTL of releases 2.0 and 2.1 is frozen at commit 622198f. Release 2.1
-changes no RTL. Each change of 2.0 has its reason in a line of W2 or in a
+changes no RTL, and release 2.2 changes it only through
+`eco/wrap_rtl.patch`, which make applies to a copy. Each change of 2.0 has its reason in a line of W2 or in a
 failing check:
 
 | Change | Commits | Reason |
@@ -136,7 +133,11 @@ The flow targets build each level from its RTL, stage by stage, under
     make partition-final      # synthesis to routed database, ECO stage, GDS and views
     make top                  # the chip top to GDS with seal ring and fill
     make signoff              # both levels rebuilt, the whole sign-off runs and every own check
-    make release RUN_NAME=P12-T11   # the same with the sign-off command's release bars, naming its runs
+    make release RUN_NAME=P13-T12   # the same with the sign-off command's release bars, naming its runs
+    make wrap-sources         # the 2.1 RTL, bench and cases copied to build/wrap and patched
+    make wrap-partition wrap-top   # the ECO stages on the 2.1 databases, then GDS and views
+    make wrap-signoff         # the sign-off command on both ECO levels at once
+    make wrap-NAME            # any 2.1 check NAME on the ECO layouts, netlists and runs
     make handoff              # the hand-off views of the last make signoff build
     make power-reports        # drop and current density at 1.25 times the workload's power
     make power-split          # power by unit, group and register class from both sign-off runs
@@ -154,17 +155,23 @@ fill-parasitics`.
 The project needs the installed sign-off command `signoff`, which judges each
 level against `signoff/NAME.toml` and the locked limits beside it:
 
-    signoff run signoff/trk_partition.toml
-    signoff run signoff/tiller_trk.toml
+    signoff run signoff/trk_partition_wrap.toml
+    signoff run signoff/tiller_trk_wrap.toml
+
+(`signoff/trk_partition.toml` and `signoff/tiller_trk.toml` judge the 2.1
+levels that the ECO starts from.)
 
 Only a result of SIGNOFF PASS is signed off. The team's synthesis,
 place-and-route, simulation and equivalence tools, their versions and the
 step that each runs are described in `tools/README.rst`. `.ci/run` is what
-continuous integration runs: the bench, coverage and mutants, both levels
-through GDS with their sign-off flow checks, and the own checks that need
-no drop run, the fill parasitics check among them. Drop, DRC, LVS, current density, the hand-off and the power
-split run only under `make signoff`, because they would take CI past its
-half hour.
+continuous integration runs: the lock, bench, coverage and mutants of the
+two wrap configurations; the 2.1 levels through GDS with their early and
+floorplan checks; both ECO stages through routing and GDS, with their
+sign-off flow checks and the frozen comparison, equivalence, and the own
+checks and faults on the ECO layouts. Drop, DRC, LVS, current density, the
+fill parasitics check, chip BIST, the four-state check on the netlists, the
+hand-off and the power split run only under `make signoff`, because they
+would take CI past its half hour.
 
 ## Documents
 
@@ -180,6 +187,28 @@ half hour.
 
 ## Open items
 
+- Release 2.2: the functional setup of the partition at sign-off falls
+  from +0.754 ns (P12) to +0.411 ns (P13), on the new wrap flags, whose
+  input is the sum's sign bit, one of the latest signals of the cycle. The
+  fill takes 0.19 ns of it, leaving +0.160 ns with fill against the goal of
+  +0.15 ns.
+- Release 2.2: the five correlators of a channel that receives a coherent
+  input wrap in the same slot, so the bench cannot see a fault in one
+  correlator's flag alone, or in one input of the OR of the five dump flags.
+- Release 2.2: the testbench's runs take 135 s at the partition and 132 s
+  at the top (the wrap run 30 s of it) against the 40 s that the design
+  files give; 2.1's already took 98 and 104 s. The gate-level runs of the
+  partition took 50 minutes of its sign-off run.
+- Release 2.2: the new flops take their clock from 36 new leaves (the
+  smallest inverter and a buffer on a branch of the 2.1 tree), since every
+  leaf of the dump clock carried the fanout limit of eight. The router moved
+  the wires of 53 other clock nets of the partition in the ECO stage.
+- In simulation from random start values, a channel whose `CHANNEL_RESET`
+  bit starts at 1 gets no falling edge on its reset, so its flops on a
+  closed gated clock keep their start values until the channel runs (the
+  reset is level-sensitive in silicon). The wrap run pulses `CHANNEL_RESET`
+  of its channels before it reads their dumps; the 2.1 runs read no such
+  channel.
 - The IO supply nets are not analysed for drop or current density, because
   they feed no logic cell and the kit gives no current rating for its supply
   pads.
