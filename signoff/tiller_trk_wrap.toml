@@ -22,6 +22,8 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 name = "trk_partition"
 lef = "build/trk_partition_wrap/abstract/trk_partition.lef"
 gds = "build/trk_partition_wrap/final.gds"
+# The partition's own run is that of its wrap configuration
+report = "build/signoff/trk_partition_wrap/report.json"
 lib = { slow = "build/trk_partition_wrap/abstract/trk_partition_slow.lib", fast = "build/trk_partition_wrap/abstract/trk_partition_fast.lib", typical = "build/trk_partition_wrap/abstract/trk_partition_typ.lib" }
 
 [[mode]]
