@@ -33,6 +33,23 @@ tiller_trk_eco,setup_slack_ns,1.01062
 tiller_trk_eco,synth_cells,13552
 tiller_trk_eco,timed_endpoints,17049
 tiller_trk_eco,wire_length_um,1.46014e+06
+tiller_trk_wrap,bench_samples_per_cycle,24
+tiller_trk_wrap,bench_tracking_end_ns,3.0361e+06
+tiller_trk_wrap,bench_tracking_start_ns,2.248e+06
+tiller_trk_wrap,cell_area_um2,284082
+tiller_trk_wrap,chip_drop_pct,0.799479
+tiller_trk_wrap,core_area_um2,8.66349e+06
+tiller_trk_wrap,die_area_um2,1.34535e+07
+tiller_trk_wrap,excepted_endpoints,5336
+tiller_trk_wrap,exceptions,17
+tiller_trk_wrap,hold_slack_ns,0.115165
+tiller_trk_wrap,max_delays_ns,16.578
+tiller_trk_wrap,period_ns,6.578
+tiller_trk_wrap,power_mw,211.911
+tiller_trk_wrap,setup_slack_ns,0.355722
+tiller_trk_wrap,synth_cells,12619
+tiller_trk_wrap,timed_endpoints,17117
+tiller_trk_wrap,wire_length_um,1.48423e+06
 trk_partition,bench_samples_per_cycle,24
 trk_partition,bench_tracking_end_ns,3.0361e+06
 trk_partition,bench_tracking_start_ns,2.248e+06
@@ -48,3 +65,18 @@ trk_partition,setup_slack_ns,0.753726
 trk_partition,synth_cells,31004
 trk_partition,timed_endpoints,53887
 trk_partition,wire_length_um,2.0924e+06
+trk_partition_wrap,bench_samples_per_cycle,24
+trk_partition_wrap,bench_tracking_end_ns,3.0361e+06
+trk_partition_wrap,bench_tracking_start_ns,2.248e+06
+trk_partition_wrap,cell_area_um2,779718
+trk_partition_wrap,core_area_um2,1.68289e+06
+trk_partition_wrap,die_area_um2,1.69899e+06
+trk_partition_wrap,excepted_endpoints,0
+trk_partition_wrap,exceptions,3
+trk_partition_wrap,hold_slack_ns,0.054447
+trk_partition_wrap,period_ns,6.578
+trk_partition_wrap,power_mw,46.5337
+trk_partition_wrap,setup_slack_ns,0.410852
+trk_partition_wrap,synth_cells,31448
+trk_partition_wrap,timed_endpoints,54307
+trk_partition_wrap,wire_length_um,2.12563e+06
