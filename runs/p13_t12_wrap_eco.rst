@@ -101,4 +101,61 @@ Sign-off
 Both configurations include the locked limits unchanged, hold ports, pins,
 pin order, outline, placement and the clock tree of 2.1 ([frozen], start
 the 2.1 final DEF), and prove equivalence with the synthesis of the patched
-RTL. The figures were recorded with ``--record``.
+RTL.
+
+P13, ``signoff run signoff/trk_partition_wrap.toml -j 6 --record``, on the
+final layout of this record::
+
+   PASS  frozen       7 of 7 items passed, 105 s
+           note: clock_tree: frozen.except allows 132 changes
+   PASS  equiv        6 of 6 items passed, 110 s
+   PASS  bench        14 of 14 items passed, 1046 s
+           note: the runs took 135 s in all; over 40 s makes gatesim and mutants slow
+   PASS  gatesim      22 of 22 items passed, 3019 s
+   PASS  mutants      2 of 2 items passed, 3753 s
+   PASS  faults       7 of 7 items passed, 714 s
+   SIGNOFF PASS trk_partition_wrap: 31 passed; not applicable: rebuilt, levels, record
+
+Figures: functional setup +0.411 ns at slow, hold +0.054 ns at fast, shift
++19.330 / +0.054 ns, 46.53 mW, drop 0.074%, 63.98%, 478 cells added, 1,031
+nets rerouted by the sign-off's count, coverage 100% of lines and branches,
+mutants 93.3% (control 75%) with the survivors of 2.1 only. The
+partition's rows of ``runs/signoff.csv`` were written by this run; the
+working copy of the file was reverted by mistake before it was committed,
+and the 15 rows were entered again from the run's ``report.json`` with the
+same figures and format.
+
+T12: the first whole run of the top stopped on two causes. Its gate-level
+wrap run failed from random start values (seed 3): a channel whose
+``CHANNEL_RESET`` bit starts at 1 gets no falling edge on its reset in
+simulation, so its datapath flops keep their start values; the wrap run now
+pulses ``CHANNEL_RESET`` of its channels first (commit 214b581). And the
+top found no sign-off run of its partition block on the ECO's layout under
+the block's name, so its DRC checked inside the partitions, read 12,288
+off-grid pin shapes inside the kit's SRAM cells and ran for over an hour;
+the macro now names the report of P13. The recorded run of the top,
+``--only lock,design,bench,size,placement,routing,slack,exceptions,constrained,power,ir,levels,goals,drc --record``,
+passed every one of those checks (SIGNOFF PARTIAL, 14 passed): functional
+setup +0.356 ns, hold +0.115 ns, shift +2.605 / +0.115 ns, 211.9 mW, drop
+0.559% (chip 0.799% at 1.25 times), DRC clean. The whole run of the top is
+that of the release.
+
+Own checks on the ECO layouts (``make wrap-NAME``), all passed: floorplan
+and chains (22 passed, 63.98%), epoch stages (24 of 24 channels, 363 flops
+a dump gate), scan shift through every chain (2,521, 2,507, 2,518 and
+10,865, 10,810, 10,848 flops), equivalence of both final netlists with the
+patched RTL, flat timing (func +0.343 / +0.088 ns, R11 skew 0.163 ns),
+fill parasitics (+0.160 / +0.270 / +0.160 ns with fill, shift and hold at
+least 0), current density (22.7% and 54.7% of 70% of the limits), the
+four-state check on the final netlists (57 passed), chip BIST on the final
+netlists (783 checks), the grid checks of the top, the feed points, and the
+faults of each.
+
+Release
+-------
+
+``make release THREADS=4 SIGNOFF_JOBS=7 RUN_NAME=P13-T12`` started at
+22:07 in a clean clone of f56dd74 with an empty build folder. The sign-off
+of both ECO levels, with the gate-level wrap runs and the mutants, takes
+well over an hour after the two 2.1 rebuilds and the ECO stages, so the
+release could not end within this session; it is open.

@@ -65,6 +65,38 @@ release 2.0 section (G1 to G9).
 
 ## Targets and results
 
+Release 2.2 against the targets that its ECO moves. The figures are from
+the partition's whole sign-off run P13 (SIGNOFF PASS), the top's run T12 of
+the checks that give its main figures, and the project's checks on the ECO
+layouts in `build/trk_partition_wrap` and `build/tiller_trk_wrap`. The
+table after it gives release 2.1 (P12, T11), whose other figures 2.2 keeps.
+
+| Target | Specification or goal | 2.1 | 2.2 | Run |
+|---|---|---|---|---|
+| Partition setup / hold WNS, func | setup at least +0.15 ns, hold at least 0 | +0.754 / +0.054 ns | +0.411 / +0.054 ns | P13 |
+| Partition shift setup / hold | at least 0 | +19.378 / +0.054 ns | +19.330 / +0.054 ns | P13 |
+| Top setup / hold WNS, func | setup at least +0.15 ns, hold at least 0 | +0.361 / +0.115 ns | +0.356 / +0.115 ns | T12 |
+| Top shift setup / hold | at least 0 | +2.605 / +0.115 ns | +2.605 / +0.115 ns | T12 |
+| Flat setup / hold, func (slow / fast) | setup at least +0.15 ns, hold at least 0 | +0.344 / +0.104 ns | +0.343 / +0.088 ns | `make wrap-flat-timing` |
+| Setup with fill, func, slow: partition / top / flat | at least +0.15 ns each | +0.498 / +0.271 / +0.271 ns | +0.160 / +0.270 / +0.160 ns | `make wrap-fill-parasitics` |
+| Hold with fill, fast: partition / top / flat | at least 0 | +0.063 / +0.117 / +0.104 ns | +0.063 / +0.117 / +0.074 ns | `make wrap-fill-parasitics` |
+| Port registers across the boundary (R11) | within 0.2 ns | 0.164 ns | 0.163 ns | `make wrap-flat-timing` |
+| Power, workload, typical, chip | within 2 mW of 2.1 | 210.5 mW | 211.9 mW (partition 46.53 mW) | P13, T12 |
+| Partition utilization, routed | 63.0 to 64.0% | 63.48% | 63.98% | P13 |
+| ECO cells, partition / top | fewest cells, no 2.1 cell moved or removed | - | 478 added, 0 resized, removed or moved / 2 added | P13, T12 (frozen) |
+| Static IR drop, partition / top | 0.4% / 1.2% | 0.069% / 0.555% | 0.074% / 0.559% | P13, T12 |
+| Static IR drop, chip, at 1.25 times | goal 1.4% | 0.795% | 0.799% | T12 (goal `chip_drop_pct`) |
+| Current density at 1.25 times, worst item | under 70% of the LEF limit | 22.5% / 54.3% | 22.7% / 54.7% | `make wrap-current-density-partition`, `-top` |
+| Epoch strobe to dump registers | 4 stages, all channels | 24 of 24 | 24 of 24, 363 flops a dump gate | `make wrap-epoch-top` |
+| Scan chains, partition / chip | every flop, shift passes | 2,495 to 2,496 / 10,760 to 10,762 | 2,507 to 2,521 / 10,810 to 10,865 | `make wrap-scan-shift-partition`, `-top` |
+| Equivalence with the patched RTL | proved | - | partition and top final netlists | `make wrap-partition-equiv`, `-top-equiv`, P13 equiv and rtl |
+| Memory BIST on the final netlists | passes, fault fails | passes | passes (783 checks) | `make wrap-chip-bist` |
+| DRC and LVS | clean | clean | partition clean (P13); top DRC clean (T12) | P13, T12 |
+| Coverage, lines and branches | 90% | 100 / 100% | partition 100 / 100% | P13 |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 28 / 15 | partition 28 / 15 | P13 |
+
+The 2.1 release:
+
 | Target | Specification or goal | Measured | Run |
 |---|---|---|---|
 | Core clock | 6.578 ns (152 MHz) | 6.578 ns at both levels | P12, T11 |
