@@ -220,6 +220,26 @@ corner with 0.05 ns. Area is standard-cell area without fill.
      - 0
      - 0
      - 771,441 / 284,064
+   * - P13
+     - partition ECO
+     - f56dd74
+     - release 2.2 wrap ECO on P12, whole sign-off with --record: SIGNOFF PASS (trk_partition_wrap)
+     - +0.411
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 779,718
+   * - T12
+     - top ECO
+     - f56dd74
+     - release 2.2 wrap ECO on T11, sign-off of the recorded checks with --record: all passed (SIGNOFF PARTIAL); the first whole run failed gatesim and read inside the partitions
+     - +0.356
+     - 0
+     - +0.115
+     - 0
+     - 0
+     - 284,082
 
 The first mutant run of the top (M1) and the power, drop and current-density
 runs (W1) have their own records, as do the whole runs P4 and T3, and P5 and T4. The records are in
@@ -233,6 +253,7 @@ the grid ECO of the top, and P10, T9 and E5 the release run of release 1.1.
 W2 splits the power of release 1.1, X1 to X9 record the trials of release
 2.0, and P11 and T10 its release run. F1 analyses what the metal fill costs
 the setup paths of releases 1.1 and 2.0, Y1 and Y2 record the trials of
-release 2.1, and P12 and T11 its release run.
+release 2.1, and P12 and T11 its release run. P13 and T12 are the wrap
+ECO of release 2.2 on those layouts (``runs/p13_t12_wrap_eco.rst``).
 The ECO's runs judge the configuration
 ``tiller_trk_eco`` on the ECO's database, whose cell area is the top's.
