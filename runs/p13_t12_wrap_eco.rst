@@ -27,17 +27,27 @@ no 2.1 cell is removed, resized or moved.
 
 Four cuts were timed in the stage:
 
-================================================ ============ ================
-Cut                                              Setup (stage) With fill (check)
-================================================ ============ ================
-One sticky and one dump flop a channel, OR of    -1.096 ns    not run
-the ten integrators' flags (XOR, AOI, NAND, OR)
-A flag pair a correlator, XOR and AOI22          -0.885 ns    not run
-A flag pair a correlator, the sum bit as a       +0.201 ns    +0.007 ns
-multiplexer select, flops midway between I and Q
-The same, each new flop on a leaf of its own one +0.347 ns    +0.160 ns
-buffer later, drive-2 cells at the D pins
-================================================ ============ ================
+.. list-table::
+   :header-rows: 1
+
+   * - Cut
+     - Setup in the stage
+     - With fill (check)
+   * - One sticky and one dump flop a channel, OR of the ten integrators'
+       flags (XOR, AOI, NAND, OR)
+     - -1.096 ns
+     - not run
+   * - A flag pair a correlator, XOR and AOI22
+     - -0.885 ns
+     - not run
+   * - A flag pair a correlator, the sum bit as a multiplexer select, flops
+       midway between I and Q
+     - +0.201 ns
+     - +0.007 ns
+   * - The same, each new flop on a leaf of its own one buffer later,
+       drive-2 cells at the D pins
+     - +0.347 ns
+     - +0.160 ns
 
 The first cut put five cells after the sum bit and an OR of ten late signals
 into one flop, with the I and Q integrators of a correlator up to 470 um
