@@ -34,6 +34,13 @@ review's release 2.2 section gives the cases that shaped it.
 - The 2.2 bench adds one run, `test=wrap`, with all 24 channels in four long
   integrations; it fails on the 2.1 RTL and on five faulty RTLs.
 
+Release 2.2 is not yet signed off as a release. The partition's ECO level
+passed its whole sign-off (SIGNOFF PASS, run P13), and the top's passed
+every check of the run that recorded its figures (T12), but its whole
+sign-off and the one unbroken `make release RUN_NAME=P13-T12` from a clean
+clone have not finished yet; `runs/p13_t12_wrap_eco.rst` says how far they
+came.
+
 Release 2.1 (commit 1a9fc02, runs P12 and T11), release 2.0 (commit
 881b441, runs P11, T10 and T10b), release 1.1 (commit 0e5c8b9, runs P10, T9
 and E5, with the grid ECO and its configuration
