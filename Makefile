@@ -305,7 +305,7 @@ SIGNOFF_STEPS := test partition-final top wrap-start-check wrap-sources wrap-par
   wrap-epoch-partition wrap-epoch-top wrap-scan-shift-partition wrap-scan-shift-top wrap-chip-bist wrap-xcheck-netlist \
   wrap-flat-timing wrap-current-density-partition wrap-current-density-top wrap-partition-equiv wrap-top-equiv \
   wrap-fill-parasitics \
-  wrap-start-check-fault wrap-epoch-fault wrap-scan-shift-fault wrap-scan-reset-fault floorplan-fault \
+  wrap-start-check-fault wrap-partition-eco-fault wrap-epoch-fault wrap-scan-shift-fault wrap-scan-reset-fault floorplan-fault \
   wrap-flat-timing-fault wrap-top-check-fill-fault wrap-top-check-keepout-fault wrap-top-check-straps-fault \
   wrap-top-equiv-fault wrap-current-density-fault wrap-feed-points-fault wrap-chip-bist-fault wrap-fill-parasitics-fault \
   wrap-fill-parasitics-nofill-fault partition-eco-limit-fault \

@@ -59,6 +59,14 @@ $(WRAP_PART_BUILD)/eco.odb: $(WRAP_PART_BUILD)/eco.sha
 wrap-partition-eco: $(WRAP_PART_BUILD)/eco.odb
 .PHONY: wrap-partition-eco
 
+# The stage must stop on a utilization over its limit, here lowered to 63.0%
+WRAP_ECO_FAULT_BUILD := $(BUILD)/wrap_checks/eco_fault
+wrap-partition-eco-fault: $(PART_BUILD)/final.odb
+	@mkdir -p $(WRAP_ECO_FAULT_BUILD)/reports $(WRAP_ECO_FAULT_BUILD)/logs
+	$(call expect_failure,wrap-partition-eco-fault,BLOCK_BUILD=$(WRAP_ECO_FAULT_BUILD) ECO_START=$(PART_BUILD) \
+	  FLOW_HOOKS=$(PNR_HOOKS) THREADS=$(THREADS) WRAP_ECO_FAULT=1 $(PNR_RUN) flow/$(PART)/wrap_eco.tcl,$(WRAP_ECO_FAULT_BUILD)/check.log,wrap eco: .* utilization 6[3-9]\.[0-9]+%)
+.PHONY: wrap-partition-eco-fault
+
 # Finished partition, stream, views and netlist
 wrap-partition: $(WRAP_PART_BUILD)/eco.odb
 	$(WRAP_MAKE) $(WRAP_PART_BUILD)/final.gds partition-abstract $(WRAP_PART_BUILD)/final.v $(WRAP_PART_BUILD)/final.png

@@ -348,8 +348,14 @@ foreach scene {slow fast} {
 flow_note "report into $file"
 
 # Fail on what the stage left
-# The routed utilization must stay inside the floorplan's band.
-if {$markers || $antennas || $wiring || $moved || $removed || $over || $utilization > 64.0} {
+# The routed utilization must stay inside the floorplan's band. The fault
+# target lowers the band's top to 63.0%, which the stage must then fail.
+set utilization_limit 64.0
+if {[info exists ::env(WRAP_ECO_FAULT)] && $::env(WRAP_ECO_FAULT) ne ""} {
+  flow_note "deliberate fault: utilization limit of 63.0%"
+  set utilization_limit 63.0
+}
+if {$markers || $antennas || $wiring || $moved || $removed || $over || $utilization > $utilization_limit} {
   error [format "wrap eco: %d router markers, %d antenna violations, %d wiring faults, %d cells moved, %d removed, %d nets over the fanout limit, utilization %.2f%%" \
     $markers $antennas $wiring $moved $removed $over $utilization]
 }
