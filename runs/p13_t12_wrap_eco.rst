@@ -159,7 +159,11 @@ fill parasitics (+0.160 / +0.270 / +0.160 ns with fill, shift and hold at
 least 0), current density (22.7% and 54.7% of 70% of the limits), the
 four-state check on the final netlists (57 passed), chip BIST on the final
 netlists (783 checks), the grid checks of the top, the feed points, and the
-faults of each.
+faults of each. The stage's stop on utilization has a fault target
+(``make wrap-partition-eco-fault``, the band's top lowered to 63.0%), seen
+to fail as it must; ``scripts/eco_picture.py`` was seen to exit 1 on a
+pattern that matches no cell. The stage's check that the eight epoch bits
+share one select net has not been seen to fail.
 
 Release
 -------
