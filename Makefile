@@ -285,6 +285,7 @@ doc-images: doc/img/trk_partition.png doc/img/tiller_trk.png doc/img/grid_north.
 # unsigned.
 # The sign-off command's verdicts do not depend on how many jobs it runs,
 # so SIGNOFF_JOBS may go above the THREADS that the layout is pinned to.
+# The top's run reads the partition's, so the two run one after the other.
 # make release runs the same steps with the release bars.
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_FLAGS ?=

@@ -128,16 +128,12 @@ wrap-top-signoff: wrap-top
 	@mkdir -p $(BUILD)/logs
 	$(call signoff_whole,$(TOP)_wrap)
 
-# Both levels at once, each with its own jobs, since neither reads the
-# other's run
+# Both levels, the partition first: the top's run reads the partition's
+# report for the block's power, its DRC and LVS black box and the levels
+# check
 wrap-signoff: wrap-partition wrap-top
-	$(WRAP_MAKE) $(WRAP_PART_BUILD)/synth.v $(WRAP_TOP_BUILD)/synth.v
-	@mkdir -p $(BUILD)/logs
-	( $(call signoff_whole,$(PART)_wrap) ) & partition=$$!; \
-	( $(call signoff_whole,$(TOP)_wrap) ); top=$$?; \
-	wait $$partition; partition=$$?; \
-	echo "wrap-signoff: $(PART)_wrap exit $$partition, $(TOP)_wrap exit $$top"; \
-	[ $$partition -eq 0 ] && [ $$top -eq 0 ]
+	$(MAKE) --no-print-directory wrap-partition-signoff
+	$(MAKE) --no-print-directory wrap-top-signoff
 
 .PHONY: wrap-partition-signoff wrap-top-signoff wrap-signoff
 

@@ -169,7 +169,26 @@ Release
 -------
 
 ``make release THREADS=4 SIGNOFF_JOBS=7 RUN_NAME=P13-T12`` started at
-22:07 in a clean clone of f56dd74 with an empty build folder. The sign-off
-of both ECO levels, with the gate-level wrap runs and the mutants, takes
-well over an hour after the two 2.1 rebuilds and the ECO stages, so the
-release could not end within this session; it is open.
+22:07 in a clean clone of f56dd74 with an empty build folder. It rebuilt
+both 2.1 levels to final DEFs equal to P12's and T11's by SHA-256
+(``wrap-start-check``: both OK), and both ECO stages wrote final DEFs byte
+for byte equal to those of P13 and T12 (SHA-256 of ``final.def``:
+partition 18b134788c62..., top e0ed77fb2add...). The feed points held (41
+passed).
+
+It then failed in ``wrap-signoff``, which ran the two levels' sign-off at
+once. The top's run read the partition's report before the partition's run
+had written it::
+
+   ERROR drc          2 of 3 items passed, 171 s
+   ERROR power        0 of 1 items passed, 661 s
+   ERROR levels       0 of 1 items passed, 0 s
+           error run: macro.report: there is no file build/signoff/trk_partition_wrap/report.json
+   FAIL  record       16 of 17 items passed, 0 s
+           fail measured: 2 recorded figures were not measured: chip_drop_pct, power_mw
+   SIGNOFF FAIL tiller_trk_wrap (not signed off): 26 passed; failed: power, ir, drc, lvs, levels, goals, record
+
+Every other check of the top passed in that run, gatesim (22 of 22 with
+the fixed wrap run), mutants and faults (7 of 7) among them. The step now
+runs the partition first and then the top, as the 2.1 steps do. The release
+must run again from a clean clone; the session ended before it could.

@@ -175,7 +175,7 @@ The flow targets build each level from its RTL, stage by stage, under
     make release RUN_NAME=P13-T12   # the same with the sign-off command's release bars, naming its runs
     make wrap-sources         # the 2.1 RTL, bench and cases copied to build/wrap and patched
     make wrap-partition wrap-top   # the ECO stages on the 2.1 databases, then GDS and views
-    make wrap-signoff         # the sign-off command on both ECO levels at once
+    make wrap-signoff         # the sign-off command on both ECO levels, the partition first
     make wrap-NAME            # any 2.1 check NAME on the ECO layouts, netlists and runs
     make handoff              # the hand-off views of the last make signoff build
     make power-reports        # drop and current density at 1.25 times the workload's power
