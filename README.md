@@ -36,10 +36,12 @@ review's release 2.2 section gives the cases that shaped it.
 
 Release 2.2 is not yet signed off as a release. The partition's ECO level
 passed its whole sign-off (SIGNOFF PASS, run P13), and the top's passed
-every check of the run that recorded its figures (T12), but its whole
-sign-off and the one unbroken `make release RUN_NAME=P13-T12` from a clean
-clone have not finished yet; `runs/p13_t12_wrap_eco.rst` says how far they
-came.
+every check of the run that recorded its figures (T12). The first
+`make release RUN_NAME=P13-T12` from a clean clone rebuilt 2.1 and both ECO
+levels byte for byte, and then failed at the top's sign-off, which had run
+beside the partition's and could not read its report; the step now runs
+them in turn, and the release has to run again.
+`runs/p13_t12_wrap_eco.rst` gives the run.
 
 Release 2.1 (commit 1a9fc02, runs P12 and T11), release 2.0 (commit
 881b441, runs P11, T10 and T10b), release 1.1 (commit 0e5c8b9, runs P10, T9
