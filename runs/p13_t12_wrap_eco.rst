@@ -192,3 +192,22 @@ Every other check of the top passed in that run, gatesim (22 of 22 with
 the fixed wrap run), mutants and faults (7 of 7) among them. The step now
 runs the partition first and then the top, as the 2.1 steps do. The release
 must run again from a clean clone; the session ended before it could.
+
+After that run the top's configuration was run whole on its own, with the
+release bars and the partition's report of P13 in place
+(``signoff run signoff/tiller_trk_wrap.toml -j 14 --release``, from the
+layouts of this record)::
+
+   PASS  frozen       6 of 6 items passed, 102 s
+   PASS  gatesim      22 of 22 items passed, 534 s
+   PASS  lvs          23 of 23 items passed, 688 s
+   PASS  mutants      2 of 2 items passed, 1036 s
+   PASS  drc          3 of 3 items passed, 1438 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  faults       7 of 7 items passed, 344 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS tiller_trk_wrap: 33 passed; not applicable: rebuilt
+
+So both ECO levels have passed their whole sign-off on these layouts, P13
+with the recording run and the top with the release bars. What is still
+owed is the single unbroken ``make release`` from a clean clone.

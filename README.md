@@ -34,9 +34,10 @@ review's release 2.2 section gives the cases that shaped it.
 - The 2.2 bench adds one run, `test=wrap`, with all 24 channels in four long
   integrations; it fails on the 2.1 RTL and on five faulty RTLs.
 
-Release 2.2 is not yet signed off as a release. The partition's ECO level
-passed its whole sign-off (SIGNOFF PASS, run P13), and the top's passed
-every check of the run that recorded its figures (T12). The first
+Release 2.2 is not yet signed off as a release. Both ECO levels passed
+their whole sign-off on the final layouts: the partition in run P13
+(SIGNOFF PASS, 31 checks) and the top with the release bars (SIGNOFF PASS,
+33 checks, after the run T12 that recorded its figures). The first
 `make release RUN_NAME=P13-T12` from a clean clone rebuilt 2.1 and both ECO
 levels byte for byte, and then failed at the top's sign-off, which had run
 beside the partition's and could not read its report; the step now runs
