@@ -5,7 +5,7 @@
 # The RTL, bench and test inputs of release 2.1 are copied and patched under
 # the build folder, so that the committed 2.1 files stay as they are.
 WRAP_SRC := $(BUILD)/wrap
-WRAP_PATCHES := eco/wrap_rtl.patch $(wildcard eco/wrap_bench.patch)
+WRAP_PATCHES := eco/wrap_rtl.patch eco/armed_rtl.patch eco/wrap_bench.patch
 WRAP_BASE := $(sort $(wildcard rtl/*/*.sv tb/* tests/cases/*))
 
 $(WRAP_SRC)/sources.sha: $(WRAP_BASE) $(WRAP_PATCHES) FORCE
