@@ -21,7 +21,7 @@ Clock            Pin              Frequency    Use
 The three clocks are asynchronous to each other. The sample clock is
 frequency-locked to the core clock at exactly half its frequency, with an
 unknown phase. In scan shift (``test_mode`` = 1) the core clock drives every
-register, at 25 MHz.
+register, at 25 MHz. ``spi_sclk`` is high and low for at least 20 ns each.
 
 Chip pins
 ---------
@@ -94,7 +94,8 @@ eight words. The core side starts reading when the FIFO holds four words and
 then reads one word every second core cycle, so one sample per antenna is
 presented every core cycle. Starting at half full leaves the write side at
 least one word of margin and the read side four, through any phase of the
-sample clock. A write into a full FIFO sets ``FIFO_OVERFLOW`` and
+sample clock. The FIFO tolerates a wander of the sample clock's phase of up
+to 13 ns either way from its phase when reading started. A write into a full FIFO sets ``FIFO_OVERFLOW`` and
 stops writing. A read from an empty FIFO sets ``FIFO_UNDERFLOW`` and stops
 reading, so the beam bus becomes not valid. Both bits are sticky. To restart
 the front end after either, set and clear ``FE_RESET``.
@@ -122,14 +123,19 @@ Steps 3 to 5 below happen in every slot of a running channel, whether its
 sample is valid or not, so the NCOs and the code keep time through gaps in the
 beam bus. ``BEAM`` may change at any time and applies from the next slot. Change the
 other ``CONTROL`` fields, ``MEM_BASE``, ``SEC_CODE`` and the code memory only
-while the channel is stopped, and write ``ENABLE`` = 1 last. A channel armed
-at least ten core cycles before an epoch starts at that epoch. One armed
-later starts at that epoch or at the next, which ``ARMED`` and ``RUNNING``
-show. Change
-``CODE_LENGTH``, the LFSR lengths and ``SEC_CONFIG`` only while the channel is
-stopped too: a change while it runs takes effect at once, and a
-length below the present count is reached only after the count wraps (at
-``2**14`` for chips, ``2**8`` for ``j``).
+while the channel is stopped, and write ``ENABLE`` = 1 last. A channel whose
+``ENABLE`` = 1 reaches its register (the edge after ``reg_sel``) at least ten
+core cycles before ``epoch_strobe`` is high at the partition port starts at
+that epoch, and one whose ``ENABLE`` = 0 reaches it as early stops at that
+epoch. A later write acts at one of the epochs within those ten cycles or at
+the first after them, which ``ARMED`` and ``RUNNING`` show. Change
+``CODE_LENGTH``, the LFSR registers and ``SEC_CONFIG`` only while the channel
+is stopped too. A change while it runs takes effect at once, and a length
+below the present count is reached only after the count wraps (at ``2**14``
+for chips, ``2**8`` for ``j``). Chips from the SRAM are the exception: after a
+change of ``CODE_LENGTH`` in memory mode, or of ``SEC_CONFIG`` with the
+secondary code in the SRAM, they are undefined until the channel starts
+again.
 
 The beam sample that falls in a given slot is fixed by the pipeline and is
 the same for every channel. You cannot see it from the host, because the
@@ -215,7 +221,8 @@ A channel that is not running dumps ``WRAP`` = 0. Chip reset and the
 channel's ``CHANNEL_RESET`` clear it with the other dump registers.
 
 ``irq`` (when ``IRQ_ENABLE`` is 1) and ``epoch`` go high at each epoch for
-eight core cycles. The dumps are loaded four core cycles after the timebase
+eight core cycles. ``irq`` follows ``IRQ_ENABLE`` in every cycle, so a write
+of ``IRQ_ENABLE`` during a pulse cuts it short or starts it late. The dumps are loaded four core cycles after the timebase
 strobe, well before any SPI read that the interrupt can start.
 
 SPI frames
@@ -286,7 +293,8 @@ Address   Name             Access Reset      Bits
                                              2 ``ADDR_ERROR``, 3 ``FE_RUNNING`` (RO)
 0x0003    ``EPOCH_LENGTH`` RW     151999     23:0 epoch length in core cycles, minus 1
 0x0004    ``EPOCH_COUNT``  RO     0          7:0 epochs since reset, modulo 256
-0x0005    ``BIST_START``   WO     0          0 start the memory BIST in all four partitions
+0x0005    ``BIST_START``   WO     0          0 start the memory BIST in all four partitions,
+                                             reads 0
 0x0006    ``BEAM_SHIFT``   RW     0          ``4k+3:4k`` requantization shift of beam ``k``
 0x0010+   ``WEIGHT``       RW     0          at ``0x0010 + 4k + a``: 15:8 ``wr``, 7:0 ``wi``
 ========= ================ ====== ========== =================================================
@@ -316,7 +324,10 @@ At ``ADDR[8:0]`` = 0x1C0 + offset.
 Offset Name               Access Reset      Bits
 ====== ================== ====== ========== ===================================================
 0      ``PART_ID``        RO     0x54520006 31:16 0x5452, 3:0 channels in the partition
-1      ``CHANNEL_RESET``  RW     0x3F       ``c`` soft reset of channel ``c``
+1      ``CHANNEL_RESET``  RW     1 for each ``c`` soft reset of channel ``c``, bits of missing
+                                 channel    channels read 0
+                                 present
+                                 (0x3F)
 2      ``PART_STATUS``    RO/W1C 0          0 ``REG_ERROR``
 3      ``BIST_CONTROL``   RW     0          write 0 ``START``; read 0 ``RUNNING``, 1 ``DONE``,
                                             2 ``REFUSED``, 3 ``FAIL``, ``8+c`` fail of SRAM ``c``
@@ -395,7 +406,8 @@ reset on the second or third rising edge of their clocks after ``rst_n`` rises.
 The SPI handshake registers (request toggle, holding register, acknowledge
 synchronizer) are cleared by ``rst_n`` alone, never by ``spi_cs_n``, so a frame
 ending does not disturb a request in flight. Keep ``spi_cs_n`` high while
-``rst_n`` rises. The first frame after ``rst_n`` rises is served in full.
+``rst_n`` rises. The first frame after ``rst_n`` rises is served in full. No reset changes
+the code memories.
 
 ``FE_RESET`` is set after ``rst_n``. While it is set, ``sample_data`` is
 ignored and the beam bus is not valid. Any two SPI frames are more than 53 ns
@@ -431,16 +443,24 @@ Requests that meet
 ======================================= ==========================================
 Case                                    Outcome
 ======================================= ==========================================
-NCO word written in the cycle of an     The new word is used from the slot after
-epoch                                   the write reaches the channel. The host
-                                        cannot place a write against an epoch, so
-                                        which dump sees it first is free.
+NCO word written in the cycle of an     Slots are numbered by the core cycle at
+epoch                                   whose end the channel adds them, so the
+                                        last slot of an epoch is the cycle in
+                                        which stage 4 is high, two cycles after
+                                        ``epoch_strobe`` at the partition port.
+                                        A write whose ``reg_req`` is at the port
+                                        in cycle 0 changes the lengths and LFSR
+                                        words from slot 3, and ``CARRIER_FREQ``
+                                        and ``CODE_FREQ`` are first added in
+                                        slot 4. The host cannot place a write
+                                        against an epoch, so which dump sees it
+                                        first is free.
 Dump read across an epoch               Each word is the dump of one epoch, shown
                                         by its bits 31:24.
 ``CODE_DATA`` access while the channel  The host access goes first and the code
 fetches code from its SRAM              fetch follows a cycle later. No chip is lost.
-``CODE_DATA`` write to the word that    The channel uses the old or the new word,
-the channel is reading                  and the order is free.
+``CODE_DATA`` write to the word that    Each chip comes from the old or the new
+the channel is reading                  word, and the order is free.
 BIST start while a channel tracks       Refused (``REFUSED`` = 1), nothing changes.
 Request to a missing channel            Zero data, ``REG_ERROR`` set.
 Request to a channel in soft reset      Zero data, ``REG_ERROR`` set.
