@@ -373,6 +373,13 @@ it keeps working during BIST. A register write takes effect on the edge after th
 ``reg_sel`` cycle. A host access to ``CODE_DATA`` has priority over the code
 fetch.
 
+The code fetch queues up to four chips ahead of the channel, and a start
+from the SRAM waits for the first of them. A write while ``ENABLE`` is 0,
+which includes the write that arms the channel, starts the queue over from
+chip 0. A write to an armed or running channel leaves the queue as it is, so
+a write that the interface allows just before an epoch cannot put off the
+start.
+
 Epoch path
 ~~~~~~~~~~
 

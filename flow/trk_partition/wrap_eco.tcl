@@ -289,6 +289,18 @@ for {set channel 0} {$channel < $chip_channels} {incr channel} {
   insert_before ${prefix}_read0 sg13g2_a21o_1 "$path.u_regs.reg_rdata\\\[0\\\]\$_DFF_PN0_" D B1 \
     [list A1 ${prefix}_select A2 ${prefix}_wrap X ${prefix}_read0_out]
 }
+
+# Restart the code fetch only for writes while ENABLE is 0
+# The write flag that clears the chip queue takes the write through a NOR
+# with ENABLE, so a write to an armed channel keeps the queued chips and
+# cannot put off its start.
+for {set channel 0} {$channel < $chip_channels} {incr channel} {
+  set regs "g_chan\\\[$channel\\\].u_chan.u_regs"
+  set flag "$regs.write_done\$_DFF_PN0_"
+  set enable [spare_net [pin_net "$regs.control_bits\\\[0\\\]\$_DFF_PN0_" Q] $flag]
+  insert_before wrap_c${channel}_write sg13g2_nor2b_1 $flag D B_N [list A $enable Y wrap_c${channel}_write_out]
+}
+
 flow_note "[llength $new_cells] cells added"
 
 # Hold the clock network, the new flops on it included
@@ -329,6 +341,7 @@ for {set channel 0} {$channel < $chip_channels} {incr channel} {
   foreach bit {0 24 25 26 27 28 29 30 31} {
     lappend new_endpoints [get_pins "g_chan\\\[$channel\\\].u_chan.u_regs.reg_rdata\\\[$bit\\\]\$_DFF_PN0_/D"]
   }
+  lappend new_endpoints [get_pins "g_chan\\\[$channel\\\].u_chan.u_regs.write_done\$_DFF_PN0_/D"]
 }
 set file $build_dir/reports/wrap_eco.rpt
 set counts [dict create "cells added" $added "cells resized" $resized "cells removed" $removed \
