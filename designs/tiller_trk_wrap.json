@@ -97,7 +97,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/tiller_trk_func.sdc"
+      "build/wrap/constraints/tiller_trk_func.sdc"
     ]
   },
   "goal": {

@@ -5,16 +5,18 @@
 # The RTL, bench and test inputs of release 2.1 are copied and patched under
 # the build folder, so that the committed 2.1 files stay as they are.
 WRAP_SRC := $(BUILD)/wrap
-WRAP_PATCHES := eco/wrap_rtl.patch eco/armed_rtl.patch eco/wrap_bench.patch
-WRAP_BASE := $(sort $(wildcard rtl/*/*.sv tb/* tests/cases/*))
+WRAP_PATCHES := eco/wrap_rtl.patch eco/armed_rtl.patch eco/wrap_bench.patch eco/wrap_sdc.patch
+WRAP_BASE := $(sort $(wildcard rtl/*/*.sv tb/* tests/cases/*)) constraints/$(TOP)_func.sdc
+WRAP_TOP_SDC := $(WRAP_SRC)/constraints/$(TOP)_func.sdc
 
 $(WRAP_SRC)/sources.sha: $(WRAP_BASE) $(WRAP_PATCHES) FORCE
 	$(call stamp_inputs,$(WRAP_PATCHES))
 
 $(WRAP_SRC)/applied: $(WRAP_SRC)/sources.sha
-	rm -rf $(WRAP_SRC)/rtl $(WRAP_SRC)/tb $(WRAP_SRC)/tests
-	mkdir -p $(WRAP_SRC)/tests
+	rm -rf $(WRAP_SRC)/rtl $(WRAP_SRC)/tb $(WRAP_SRC)/tests $(WRAP_SRC)/constraints
+	mkdir -p $(WRAP_SRC)/tests $(WRAP_SRC)/constraints
 	cp -r rtl tb $(WRAP_SRC)/
+	cp constraints/$(TOP)_func.sdc $(WRAP_SRC)/constraints/
 	cp -r tests/cases $(WRAP_SRC)/tests/
 	for patch in $(WRAP_PATCHES); do \
 	  echo "applying $$patch"; patch -p1 --no-backup-if-mismatch -d $(WRAP_SRC) < $$patch || exit 1; \
@@ -31,7 +33,7 @@ wrap-sources: $(WRAP_SRC)/applied
 WRAP_PART_BUILD := $(BUILD)/trk_partition_wrap
 WRAP_TOP_BUILD := $(BUILD)/tiller_trk_wrap
 WRAP_MAKE = $(MAKE) --no-print-directory PART_BUILD=$(WRAP_PART_BUILD) TOP_BUILD=$(WRAP_TOP_BUILD) \
-  PART_RTL="$(addprefix $(WRAP_SRC)/,$(PART_RTL))" TOP_RTL="$(addprefix $(WRAP_SRC)/,$(TOP_RTL))" \
+  PART_RTL="$(addprefix $(WRAP_SRC)/,$(PART_RTL))" TOP_RTL="$(addprefix $(WRAP_SRC)/,$(TOP_RTL))" TOP_SDC=$(WRAP_TOP_SDC) \
   -o $(WRAP_PART_BUILD)/eco.odb -o $(WRAP_TOP_BUILD)/eco.odb
 
 wrap-partition-synth: $(WRAP_SRC)/applied
@@ -77,11 +79,11 @@ wrap-partition: $(WRAP_PART_BUILD)/eco.odb
 # The stage edits the finished 2.1 top with the views of the ECO partition,
 # and the 2.1 rules make the finished top, its stream and netlist from it.
 WRAP_TOP_ENV = BLOCK_BUILD=$(WRAP_TOP_BUILD) ECO_START=$(TOP_BUILD) PART_ABSTRACT=$(WRAP_PART_BUILD)/abstract \
-  FLOW_HOOKS=$(PNR_HOOKS) THREADS=$(THREADS)
+  TOP_SDC=$(WRAP_TOP_SDC) FLOW_HOOKS=$(PNR_HOOKS) THREADS=$(THREADS)
 
 $(WRAP_TOP_BUILD)/eco.sha: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(WRAP_PART_BUILD)/abstract/$(PART).lef \
   $(WRAP_PART_BUILD)/abstract/$(PART)_slow.lib $(WRAP_PART_BUILD)/abstract/$(PART)_fast.lib \
-  $(tiller_trk_FLOW) flow/$(TOP)/wrap_eco.tcl flow/lib/eco.tcl flow/lib/wrap.tcl FORCE
+  $(WRAP_SRC)/applied $(tiller_trk_FLOW) flow/$(TOP)/wrap_eco.tcl flow/lib/eco.tcl flow/lib/wrap.tcl FORCE
 	$(call stamp_inputs,$(WRAP_TOP_ENV))
 
 $(WRAP_TOP_BUILD)/eco.odb: $(WRAP_TOP_BUILD)/eco.sha
@@ -150,7 +152,7 @@ WRAP_CHECK_VARS = CHECKS_BUILD=$(BUILD)/wrap_checks TOP_GRID_CHECKS=$(BUILD)/wra
   XCHECK_NETLIST="$(WRAP_TOP_BUILD)/final.v $(WRAP_PART_BUILD)/final.v" XCHECK_MODELS="$(CHECKS_MODELS) tb/physical_cells.v" \
   CHIP_BIST_TOP_NETLIST=$(WRAP_TOP_BUILD)/final.v CHIP_BIST_PART_NETLIST=$(WRAP_PART_BUILD)/final.v \
   CHIP_BIST_BENCH="$(WRAP_SRC)/tb/trk_tb_pkg.sv $(WRAP_SRC)/tb/tiller_trk_tb.sv" CHIP_BIST_INCLUDE=$(WRAP_SRC) \
-  FLAT_TOP_NETLIST=$(WRAP_TOP_BUILD)/final.v FLAT_TOP_SPEF=$(WRAP_TOP_BUILD)/final.spef \
+  FLAT_MODES="func=$(WRAP_TOP_SDC) shift=$(TOP_SHIFT_SDC)" FLAT_TOP_NETLIST=$(WRAP_TOP_BUILD)/final.v FLAT_TOP_SPEF=$(WRAP_TOP_BUILD)/final.spef \
   FLAT_PART_NETLIST=$(WRAP_PART_BUILD)/final.v FLAT_PART_SPEF=$(WRAP_PART_BUILD)/final.spef \
   PART_IR_RUN=$(BUILD)/signoff/$(PART)_wrap TOP_IR_RUN=$(BUILD)/signoff/$(TOP)_wrap \
   HANDOFF_PART_RUN_DIR=$(BUILD)/signoff/$(PART)_wrap HANDOFF_PART_CONFIG=signoff/$(PART)_wrap.toml \

@@ -1,8 +1,9 @@
 include = "signoff/tiller_trk.limits.toml"
 design = "designs/tiller_trk_wrap.json"
 
-# Release 2.2: the chip revision in ID and the partitions' wrap flag, as a
-# functional ECO on the routed top of release 2.1
+# The chip revision in ID and the partitions of the ECO level, as a functional
+# ECO on the routed top of release 2.1. The functional constraints add the
+# rise of spi_cs_n 1 ns after the last rising edge of spi_sclk.
 [files]
 synth = "build/tiller_trk_wrap/synth.v"
 def = "build/tiller_trk_wrap/final.def"
@@ -28,7 +29,7 @@ lib = { slow = "build/trk_partition_wrap/abstract/trk_partition_slow.lib", fast 
 
 [[mode]]
 name = "func"
-sdc = ["constraints/tiller_trk_func.sdc"]
+sdc = ["build/wrap/constraints/tiller_trk_func.sdc"]
 
 [[mode]]
 name = "shift"

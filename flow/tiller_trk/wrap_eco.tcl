@@ -16,6 +16,7 @@ foreach corner {slow fast} {
     read_liberty $lib
   }
 }
+set sdc_func $::env(TOP_SDC)
 read_sdc -mode func $sdc_func
 read_sdc -mode shift $sdc_shift
 foreach mode {func shift} {
