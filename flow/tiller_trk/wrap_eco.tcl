@@ -100,6 +100,13 @@ foreach scene {func_slow func_fast} {
     -format end]
   tee -file $file -append [list report_checks -path_delay $check -scene $scene -to $read_pins -digits 3]
 }
+
+# Report the early paths of spi_cs_n
+# Its rise 1 ns after the last rising edge of spi_sclk clears the frame
+# logic while the request registers capture the frame.
+foreach scene {func_slow func_fast} {
+  tee -file $file -append [list report_checks -path_delay min -scene $scene -from [get_ports spi_cs_n] -digits 3]
+}
 flow_note "report into $file"
 
 # Fail on what the stage left
