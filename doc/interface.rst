@@ -457,6 +457,11 @@ epoch                                   whose end the channel adds them, so the
                                         first is free.
 Dump read across an epoch               Each word is the dump of one epoch, shown
                                         by its bits 31:24.
+Write of ``CARRIER_FREQ``,              The channel starts at that epoch, and the
+``CODE_FREQ``, ``CODE_ADDR`` or         new word acts as in the first row.
+``BEAM`` alone to an armed channel
+just before the epoch at which it
+starts
 ``CODE_DATA`` access while the channel  The host access goes first and the code
 fetches code from its SRAM              fetch follows a cycle later. No chip is lost.
 ``CODE_DATA`` write to the word that    Each chip comes from the old or the new

@@ -35,12 +35,13 @@ diff -ru a/rtl/partition/trk_channel_regs.sv b/rtl/partition/trk_channel_regs.sv
 diff -ru a/rtl/partition/trk_code_fetch.sv b/rtl/partition/trk_code_fetch.sv
 --- a/rtl/partition/trk_code_fetch.sv
 +++ b/rtl/partition/trk_code_fetch.sv
-@@ -63,7 +63,7 @@
+@@ -63,7 +63,8 @@
    // The DOUT register holds the last word read, so it serves as the word
    // buffer. Its tag follows every read two edges later, as the data does.
    // Host reads while this clock is stopped go unseen, so a clear, which
 -  // comes with every write before a start, drops the tag.
-+  // comes with the write that arms the channel, drops the tag.
++  // comes with every write while ENABLE is 0 and so with the write that
++  // arms the channel, drops the tag.
    assign hit  = word_valid && (word_tag == address[12:5]);
    assign push = active && hit && (count != 3'(DEPTH));
  
