@@ -304,11 +304,13 @@ SIGNOFF_STEPS := test partition-final top wrap-start-check wrap-sources wrap-par
   wrap-signoff \
   wrap-partition-check-floorplan top-check-floorplan wrap-top-check-fill wrap-top-check-drawn wrap-top-check-straps \
   wrap-epoch-partition wrap-epoch-top wrap-scan-shift-partition wrap-scan-shift-top wrap-chip-bist wrap-xcheck-netlist \
+  wrap-armed-offsets wrap-armed-offsets-gates \
   wrap-flat-timing wrap-current-density-partition wrap-current-density-top wrap-partition-equiv wrap-top-equiv \
   wrap-fill-parasitics \
   wrap-start-check-fault wrap-partition-eco-fault wrap-epoch-fault wrap-scan-shift-fault wrap-scan-reset-fault floorplan-fault \
   wrap-flat-timing-fault wrap-top-check-fill-fault wrap-top-check-keepout-fault wrap-top-check-straps-fault \
   wrap-top-equiv-fault wrap-current-density-fault wrap-feed-points-fault wrap-chip-bist-fault wrap-fill-parasitics-fault \
+  wrap-armed-offsets-fault \
   wrap-fill-parasitics-nofill-fault partition-eco-limit-fault \
   wrap-power-split wrap-handoff wrap-power-reports wrap-handoff-pad-arcs wrap-handoff-manifest-fault \
   wrap-handoff-netlist-fault wrap-handoff-abstract-fault wrap-handoff-pad-arcs-fault

@@ -84,7 +84,8 @@
       "+test=frontend",
       "+test=bist",
       "+test=testmode",
-      "+test=wrap"
+      "+test=wrap",
+      "+test=armed"
     ]
   },
   "spec": "doc/spec.rst",

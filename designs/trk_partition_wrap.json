@@ -74,7 +74,8 @@
       "+test=frontend",
       "+test=bist",
       "+test=testmode",
-      "+test=wrap"
+      "+test=wrap",
+      "+test=armed"
     ],
     "instance": "dut.u_part_nw"
   },

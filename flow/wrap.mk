@@ -174,6 +174,38 @@ wrap-top-signoff-flow:
 
 .PHONY: wrap-partition-signoff-flow wrap-top-signoff-flow
 
+# Armed start offsets
+# The armed bench run aims each timed write from the epoch pin and a table of
+# latencies, since the bench sees only the chip's pins. A monitor run beside
+# the bench reports where each request met the northwest partition's epoch
+# strobe, and every write of both modes must land at its target offset. The
+# check runs on the patched RTL, or with ARMED_GATES=1 on the final netlists.
+ARMED_WORK := $(BUILD)/wrap_checks/armed_offsets
+ARMED_BENCH := $(WRAP_SRC)/tb/trk_tb_pkg.sv $(WRAP_SRC)/tb/tiller_trk_tb.sv
+ARMED_MONITOR := $(WRAP_SRC)/tb/tiller_trk_armed_monitor.sv
+ARMED_TOP_NETLIST ?= $(WRAP_TOP_BUILD)/final.v
+ARMED_PART_NETLIST ?= $(WRAP_PART_BUILD)/final.v
+ARMED_GATES ?=
+ARMED_SOURCES = $(if $(ARMED_GATES),$(ARMED_TOP_NETLIST) $(ARMED_PART_NETLIST),$(call CHECKS_RTL,$(WRAP_SRC)/rtl))
+ARMED_LEVEL = $(if $(ARMED_GATES),gates,rtl)
+
+# $(call armed_offsets_run,WORK,PLUSARGS)
+armed_offsets_run = scripts/armed_offsets.py --source $(ARMED_SOURCES) --model $(CHIP_BIST_MODELS) \
+  --bench $(ARMED_BENCH) --monitor $(ARMED_MONITOR) --include $(WRAP_SRC)/tb $(addprefix --plusarg ,$(2)) \
+  --work $(1) --simulate "$(call CHIP_SIM_MONITOR,tiller_trk_tb,$(1)/files.f,tiller_trk_armed_monitor)"
+
+wrap-armed-offsets: $(WRAP_SRC)/applied
+	$(call armed_offsets_run,$(ARMED_WORK)/$(ARMED_LEVEL))
+
+wrap-armed-offsets-gates:
+	$(MAKE) --no-print-directory wrap-armed-offsets ARMED_GATES=1
+
+# Every write aimed one cycle early must miss its target
+wrap-armed-offsets-fault: $(WRAP_SRC)/applied
+	$(call expect_failure,wrap-armed-offsets-fault,$(call armed_offsets_run,$(ARMED_WORK)/$(ARMED_LEVEL)_fault,+armed_skew=1),$(ARMED_WORK)/$(ARMED_LEVEL)_fault/check.log,FAIL memory mode. CARRIER_FREQ write: missed t-12 landed at t-13)
+
+.PHONY: wrap-armed-offsets wrap-armed-offsets-gates wrap-armed-offsets-fault
+
 # Pictures of the ECO layouts, the new cells marked in red
 doc/img/trk_partition_eco.png: $(WRAP_PART_BUILD)/final.def scripts/eco_picture.py
 	python3 scripts/eco_picture.py --def $< --lef $(SRAM_VIEWS)/lef/$(SRAM).lef \

@@ -94,6 +94,12 @@ fails = "bench:run/test=wrap"
 patch = "tests/faults/wrap_reset_kept.patch"
 fails = "bench:run/test=wrap"
 
+# Every write flags the code fetch, as in release 2.1, so a write just
+# before the epoch puts off an armed channel's start
+[[fault]]
+patch = "tests/faults/armed_clear_every_write.patch"
+fails = "bench:run/test=armed"
+
 # The pad ring's cells and bond pads have no LEF among the kit's default views
 [platform]
 lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
