@@ -240,6 +240,36 @@ corner with 0.05 ns. Area is standard-cell area without fill.
      - 0
      - 0
      - 284,082
+   * - P13, T12
+     - both
+     - b40eb6e
+     - release 2.2: one unbroken make release from a clean clone, SIGNOFF PASS at both levels with the release bars, final DEFs equal to P13's and T12's
+     - +0.411 / +0.356
+     - 0
+     - +0.054 / +0.115
+     - 0
+     - 0
+     - 779,718 / 284,082
+   * - P14
+     - partition ECO
+     - 6dd8ebe
+     - the armed channel's start mended on the ECO level of P13 (one NOR a channel), whole sign-off with the release bars: SIGNOFF PASS (trk_partition_wrap)
+     - +0.411
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 779,773
+   * - T13
+     - top ECO
+     - 6dd8ebe
+     - T12's layout with the P14 partition and the rise of spi_cs_n timed, whole sign-off with the release bars: SIGNOFF PASS (tiller_trk_wrap)
+     - +0.356
+     - 0
+     - +0.115
+     - 0
+     - 0
+     - 284,082
 
 The first mutant run of the top (M1) and the power, drop and current-density
 runs (W1) have their own records, as do the whole runs P4 and T3, and P5 and T4. The records are in
@@ -254,6 +284,9 @@ W2 splits the power of release 1.1, X1 to X9 record the trials of release
 2.0, and P11 and T10 its release run. F1 analyses what the metal fill costs
 the setup paths of releases 1.1 and 2.0, Y1 and Y2 record the trials of
 release 2.1, and P12 and T11 its release run. P13 and T12 are the wrap
-ECO of release 2.2 on those layouts (``runs/p13_t12_wrap_eco.rst``).
+ECO of release 2.2 on those layouts and its release run
+(``runs/p13_t12_wrap_eco.rst``), and P14 and T13 the mends of the armed
+channel's start and of the ``spi_cs_n`` constraint on the same ECO level
+(``runs/p14_t13_armed_eco.rst``).
 The ECO's runs judge the configuration
 ``tiller_trk_eco`` on the ECO's database, whose cell area is the top's.

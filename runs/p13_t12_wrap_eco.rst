@@ -209,5 +209,24 @@ layouts of this record)::
    SIGNOFF PASS tiller_trk_wrap: 33 passed; not applicable: rebuilt
 
 So both ECO levels have passed their whole sign-off on these layouts, P13
-with the recording run and the top with the release bars. What is still
-owed is the single unbroken ``make release`` from a clean clone.
+with the recording run and the top with the release bars.
+
+``make release THREADS=4 SIGNOFF_JOBS=8 RUN_NAME=P13-T12`` then ran
+unbroken in a clean clone of b40eb6e with an empty build folder, from 06:48
+to 09:37 on a machine of 15 cores, beside other work. It rebuilt 2.1 to
+P12's and T11's final DEFs (``wrap-start-check``: both OK), and both ECO
+stages wrote final DEFs byte for byte equal to those of P13 and T12
+(18b134788c62... and e0ed77fb2add...). All 51 steps passed::
+
+   SIGNOFF PASS trk_partition_wrap: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS tiller_trk_wrap: 33 passed; not applicable: rebuilt
+   signoff: every step passed
+
+The partition's run took its figures within the record's 2% (record, 17 of
+17): setup +0.411 ns, hold +0.054 ns, 46.53 mW, drop 0.074%, mutants 93.3%
+(control 75%), coverage 100 / 100%; gatesim 22 of 22 in 2,430 s, mutants in
+3,081 s. The top's (record, 19 of 19): setup +0.356 ns, hold +0.115 ns,
+211.9 mW, drop 0.559%, chip 0.799%, mutants 96.7% (control 90%), coverage
+100 / 99.76%, DRC and LVS clean, faults 7 of 7. Every own check and fault
+target, the power split, the hand-off (manifests naming P13-T12) and the
+power reports passed. Release 2.2 is commit b40eb6e.

@@ -9,40 +9,49 @@ front end, the beamformer and the SPI slave.
 
 ![Tiller-TRK top after routing](doc/img/tiller_trk.png)
 
-This is release 2.2. It adds `DUMP_STATUS` (channel register 0x2E) with the
-`WRAP` flag, which tells the host that an integrator wrapped in the
-integration that a dump closes, and the chip revision 0x02 in the low byte
-of `ID`. The change is a functional ECO on the signed-off databases of
-release 2.1 (runs P12 and T11), whose RTL, bench, constraints and scripts
-stay as they are: the RTL and bench changes are patches in `eco/` that make
-applies to copies (`make wrap-sources`), and the ECO stages edit the 2.1
-final databases (`flow/<level>/wrap_eco.tcl`). Each ECO level has its own
-sign-off configuration, `signoff/trk_partition_wrap.toml` (run P13) and
-`signoff/tiller_trk_wrap.toml` (run T12), with the same locked limits and a
-[frozen] table. The record is `runs/p13_t12_wrap_eco.rst`, and the design
-review's release 2.2 section gives the cases that shaped it.
+This is release 2.2 with two mends on its ECO level. Release 2.2 adds
+`DUMP_STATUS` (channel register 0x2E) with the `WRAP` flag, which tells the
+host that an integrator wrapped in the integration that a dump closes, and
+the chip revision 0x02 in the low byte of `ID`. The change is a functional
+ECO on the signed-off databases of release 2.1 (runs P12 and T11), whose
+RTL, bench, constraints and scripts stay as they are: the RTL, bench and
+constraint changes are patches in `eco/` that make applies to copies
+(`make wrap-sources`), and the ECO stages edit the 2.1 final databases
+(`flow/<level>/wrap_eco.tcl`). Each ECO level has its own sign-off
+configuration, `signoff/trk_partition_wrap.toml` and
+`signoff/tiller_trk_wrap.toml`, with the same locked limits and a [frozen]
+table. The design review's release 2.2 section gives the cases that shaped
+it.
 
-![Partition of release 2.2, the ECO's cells in red](doc/img/trk_partition_eco.png)
+![Partition of the ECO level, the ECO's cells in red](doc/img/trk_partition_eco.png)
 
 - Each correlator holds a sticky wrap flag and a dump flag, and the sum's
   sign bit only selects between values made early from the integrator's
-  bits 23 and 22: 478 cells in each partition, no 2.1 cell moved, resized
-  or removed, 63.98% routed utilization. The top takes two cells.
-- Functional setup at the slow corner with the metal fill counted is
-  +0.160 ns in the partition, +0.270 ns at the top and +0.160 ns flat
-  (`make wrap-fill-parasitics`, goal +0.15 ns).
-- The 2.2 bench adds one run, `test=wrap`, with all 24 channels in four long
-  integrations; it fails on the 2.1 RTL and on five faulty RTLs.
+  bits 23 and 22. The top takes two cells for the revision.
+- A write to an armed channel no longer restarts its code fetch, so a
+  channel armed ten cycles before an epoch starts at it, whatever write the
+  interface allows comes in between (`eco/armed_rtl.patch`, one NOR a
+  channel). In release 2.2 a write of `CARRIER_FREQ`, `CODE_FREQ`,
+  `CODE_ADDR` or `BEAM` 5 to 2 cycles before the epoch put off the start of
+  a channel that reads its SRAM by a whole epoch.
+- The functional constraints time the rise of `spi_cs_n` 1 ns after the
+  last rising edge of `spi_sclk` (`eco/wrap_sdc.patch`).
+- The partition takes 484 cells, no 2.1 cell moved, resized or removed,
+  63.98% routed utilization. Functional setup at the slow corner with the
+  metal fill counted is +0.160 ns in the partition, +0.270 ns at the top
+  and +0.160 ns flat (`make wrap-fill-parasitics`, goal +0.15 ns).
+- The bench adds two runs: `test=wrap`, with all 24 channels in four long
+  integrations, and `test=armed`, with 112 writes to armed channels in each
+  cycle from 12 before to 1 after the epoch's strobe at the partition.
 
-Release 2.2 is not yet signed off as a release. Both ECO levels passed
-their whole sign-off on the final layouts: the partition in run P13
-(SIGNOFF PASS, 31 checks) and the top with the release bars (SIGNOFF PASS,
-33 checks, after the run T12 that recorded its figures). The first
-`make release RUN_NAME=P13-T12` from a clean clone rebuilt 2.1 and both ECO
-levels byte for byte, and then failed at the top's sign-off, which had run
-beside the partition's and could not read its report; the step now runs
-them in turn, and the release has to run again.
-`runs/p13_t12_wrap_eco.rst` gives the run.
+Both levels of this commit pass their whole sign-off with the release bars:
+the partition in run P14 (SIGNOFF PASS, 32 checks) and the top in run T13
+(SIGNOFF PASS, 33 checks), with every own check (`runs/p14_t13_armed_eco.rst`).
+A `make release` of this commit has not been run.
+
+Release 2.2 itself, without the mends, is commit b40eb6e (runs P13 and T12,
+`runs/p13_t12_wrap_eco.rst`). `make release THREADS=4 SIGNOFF_JOBS=8
+RUN_NAME=P13-T12` from a clean clone of it passed every step.
 
 Release 2.1 (commit 1a9fc02, runs P12 and T11), release 2.0 (commit
 881b441, runs P11, T10 and T10b), release 1.1 (commit 0e5c8b9, runs P10, T9
@@ -55,8 +64,9 @@ before the ECO starts.
 ## RTL freeze
 
 The RTL of releases 2.0 and 2.1 is frozen at commit 622198f. Release 2.1
-changes no RTL, and release 2.2 changes it only through
-`eco/wrap_rtl.patch`, which make applies to a copy. Each change of 2.0 has its reason in a line of W2 or in a
+changes no RTL, and release 2.2 and its mend change it only through
+`eco/wrap_rtl.patch` and `eco/armed_rtl.patch`, which make applies to a
+copy. Each change of 2.0 has its reason in a line of W2 or in a
 failing check:
 
 | Change | Commits | Reason |
@@ -75,35 +85,38 @@ release 2.0 section (G1 to G9).
 
 ## Targets and results
 
-Release 2.2 against the targets that its ECO moves. The figures are from
-the partition's whole sign-off run P13 (SIGNOFF PASS), the top's run T12 of
-the checks that give its main figures, and the project's checks on the ECO
-layouts in `build/trk_partition_wrap` and `build/tiller_trk_wrap`. The
-table after it gives release 2.1 (P12, T11), whose other figures 2.2 keeps.
+The ECO level against the targets that it moves: release 2.2 (P13, T12,
+and its release run) and this commit with the mends (P14, T13, both whole
+sign-off runs with the release bars, and the project's checks on the ECO
+layouts in `build/trk_partition_wrap` and `build/tiller_trk_wrap`). The
+table after it gives release 2.1 (P12, T11), whose other figures the ECO
+level keeps.
 
-| Target | Specification or goal | 2.1 | 2.2 | Run |
-|---|---|---|---|---|
-| Partition setup / hold WNS, func | setup at least +0.15 ns, hold at least 0 | +0.754 / +0.054 ns | +0.411 / +0.054 ns | P13 |
-| Partition shift setup / hold | at least 0 | +19.378 / +0.054 ns | +19.330 / +0.054 ns | P13 |
-| Top setup / hold WNS, func | setup at least +0.15 ns, hold at least 0 | +0.361 / +0.115 ns | +0.356 / +0.115 ns | T12 |
-| Top shift setup / hold | at least 0 | +2.605 / +0.115 ns | +2.605 / +0.115 ns | T12 |
-| Flat setup / hold, func (slow / fast) | setup at least +0.15 ns, hold at least 0 | +0.344 / +0.104 ns | +0.343 / +0.088 ns | `make wrap-flat-timing` |
-| Setup with fill, func, slow: partition / top / flat | at least +0.15 ns each | +0.498 / +0.271 / +0.271 ns | +0.160 / +0.270 / +0.160 ns | `make wrap-fill-parasitics` |
-| Hold with fill, fast: partition / top / flat | at least 0 | +0.063 / +0.117 / +0.104 ns | +0.063 / +0.117 / +0.074 ns | `make wrap-fill-parasitics` |
-| Port registers across the boundary (R11) | within 0.2 ns | 0.164 ns | 0.163 ns | `make wrap-flat-timing` |
-| Power, workload, typical, chip | within 2 mW of 2.1 | 210.5 mW | 211.9 mW (partition 46.53 mW) | P13, T12 |
-| Partition utilization, routed | 63.0 to 64.0% | 63.48% | 63.98% | P13 |
-| ECO cells, partition / top | fewest cells, no 2.1 cell moved or removed | - | 478 added, 0 resized, removed or moved / 2 added | P13, T12 (frozen) |
-| Static IR drop, partition / top | 0.4% / 1.2% | 0.069% / 0.555% | 0.074% / 0.559% | P13, T12 |
-| Static IR drop, chip, at 1.25 times | goal 1.4% | 0.795% | 0.799% | T12 (goal `chip_drop_pct`) |
-| Current density at 1.25 times, worst item | under 70% of the LEF limit | 22.5% / 54.3% | 22.7% / 54.7% | `make wrap-current-density-partition`, `-top` |
-| Epoch strobe to dump registers | 4 stages, all channels | 24 of 24 | 24 of 24, 363 flops a dump gate | `make wrap-epoch-top` |
-| Scan chains, partition / chip | every flop, shift passes | 2,495 to 2,496 / 10,760 to 10,762 | 2,507 to 2,521 / 10,810 to 10,865 | `make wrap-scan-shift-partition`, `-top` |
-| Equivalence with the patched RTL | proved | - | partition and top final netlists | `make wrap-partition-equiv`, `-top-equiv`, P13 equiv and rtl |
-| Memory BIST on the final netlists | passes, fault fails | passes | passes (783 checks) | `make wrap-chip-bist` |
-| DRC and LVS | clean | clean | partition clean (P13); top DRC clean (T12) | P13, T12 |
-| Coverage, lines and branches | 90% | 100 / 100% | partition 100 / 100% | P13 |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 28 / 15 | partition 28 / 15 | P13 |
+| Target | Specification or goal | 2.1 | 2.2 | This commit | Run |
+|---|---|---|---|---|---|
+| Partition setup / hold WNS, func | setup at least +0.15 ns, hold at least 0 | +0.754 / +0.054 ns | +0.411 / +0.054 ns | +0.411 / +0.054 ns | P14 |
+| Partition shift setup / hold | at least 0 | +19.378 / +0.054 ns | +19.330 / +0.054 ns | +19.330 / +0.054 ns | P14 |
+| Top setup / hold WNS, func | setup at least +0.15 ns, hold at least 0 | +0.361 / +0.115 ns | +0.356 / +0.115 ns | +0.356 / +0.115 ns | T13 |
+| Top shift setup / hold | at least 0 | +2.605 / +0.115 ns | +2.605 / +0.115 ns | +2.605 / +0.115 ns | T13 |
+| `spi_cs_n` early slack, fast, from its rise 1 ns after the last rising edge | at least 0 | not timed (+20.177 ns from the falling edge) | not timed | +1.177 ns | T13 (pad table in the integration notes) |
+| Armed channel written in each cycle from t-12 to t+1, both SRAM modes | starts at that epoch | starts an epoch late at t-5 to t-2 | starts an epoch late at t-5 to t-2 | 112 of 112 start, dumps equal to the model's | P14, T13 bench and gatesim, `make wrap-armed-offsets`, `-gates` |
+| Flat setup / hold, func (slow / fast) | setup at least +0.15 ns, hold at least 0 | +0.344 / +0.104 ns | +0.343 / +0.088 ns | +0.343 / +0.088 ns | `make wrap-flat-timing` |
+| Setup with fill, func, slow: partition / top / flat | at least +0.15 ns each | +0.498 / +0.271 / +0.271 ns | +0.160 / +0.270 / +0.160 ns | +0.160 / +0.270 / +0.160 ns | `make wrap-fill-parasitics` |
+| Hold with fill, fast: partition / top / flat | at least 0 | +0.063 / +0.117 / +0.104 ns | +0.063 / +0.117 / +0.074 ns | +0.063 / +0.117 / +0.074 ns | `make wrap-fill-parasitics` |
+| Port registers across the boundary (R11) | within 0.2 ns | 0.164 ns | 0.163 ns | 0.163 ns | `make wrap-flat-timing` |
+| Power, workload, typical, chip | within 2 mW of 2.1 | 210.5 mW | 211.9 mW (partition 46.53 mW) | 211.9 mW (partition 46.53 mW) | P14, T13 |
+| Partition utilization, routed | 63.0 to 64.0% | 63.48% | 63.98% | 63.98% | P14 |
+| ECO cells, partition / top | fewest cells, no 2.1 cell moved or removed | - | 478 added, 0 resized, removed or moved / 2 added | 484 added, 0 resized, removed or moved / 2 added | P14, T13 (frozen) |
+| Static IR drop, partition / top | 0.4% / 1.2% | 0.069% / 0.555% | 0.074% / 0.559% | 0.074% / 0.559% | P14, T13 |
+| Static IR drop, chip, at 1.25 times | goal 1.4% | 0.795% | 0.799% | 0.799% | T13 (goal `chip_drop_pct`) |
+| Current density at 1.25 times, worst item | under 70% of the LEF limit | 22.5% / 54.3% | 22.7% / 54.7% | 22.7% / 54.7% | `make wrap-current-density-partition`, `-top` |
+| Epoch strobe to dump registers | 4 stages, all channels | 24 of 24 | 24 of 24, 363 flops a dump gate | 24 of 24, 363 flops a dump gate | `make wrap-epoch-top` |
+| Scan chains, partition / chip | every flop, shift passes | 2,495 to 2,496 / 10,760 to 10,762 | 2,507 to 2,521 / 10,810 to 10,865 | the same | `make wrap-scan-shift-partition`, `-top` |
+| Equivalence with the patched RTL | proved | - | partition and top final netlists | partition and top final netlists | `make wrap-partition-equiv`, `-top-equiv`, P14 and T13 equiv and rtl |
+| Memory BIST on the final netlists | passes, fault fails | passes | passes (783 checks) | passes (783 checks) | `make wrap-chip-bist` |
+| DRC and LVS | clean | clean | clean at both levels | clean at both levels | P14, T13 |
+| Coverage, lines and branches, partition / top | 90% | 100 / 100%, 100 / 99.76% | 100 / 100%, 100 / 99.76% | 100 / 100%, 100 / 99.76% | P14, T13 |
+| Mutants, all / control, partition / top | 26 of 30 / 14 of 20 | 28 / 15, 29 / 18 | 28 / 15, 29 / 18 | 28 / 15, 28 / 18 | P14, T13 |
 
 The 2.1 release:
 
@@ -175,11 +188,12 @@ The flow targets build each level from its RTL, stage by stage, under
     make partition-final      # synthesis to routed database, ECO stage, GDS and views
     make top                  # the chip top to GDS with seal ring and fill
     make signoff              # both levels rebuilt, the whole sign-off runs and every own check
-    make release RUN_NAME=P13-T12   # the same with the sign-off command's release bars, naming its runs
+    make release RUN_NAME=P14-T13   # the same with the sign-off command's release bars, naming its runs
     make wrap-sources         # the 2.1 RTL, bench and cases copied to build/wrap and patched
     make wrap-partition wrap-top   # the ECO stages on the 2.1 databases, then GDS and views
     make wrap-signoff         # the sign-off command on both ECO levels, the partition first
     make wrap-NAME            # any 2.1 check NAME on the ECO layouts, netlists and runs
+    make wrap-armed-offsets   # the cycle at which each write of the armed run meets the epoch (-gates: netlists)
     make handoff              # the hand-off views of the last make signoff build
     make power-reports        # drop and current density at 1.25 times the workload's power
     make power-split          # power by unit, group and register class from both sign-off runs
@@ -229,22 +243,31 @@ would take CI past its half hour.
 
 ## Open items
 
-- Release 2.2: the functional setup of the partition at sign-off falls
-  from +0.754 ns (P12) to +0.411 ns (P13), on the new wrap flags, whose
+- The functional setup of the partition at sign-off falls from +0.754 ns
+  (P12) to +0.411 ns (P13, P14), on the wrap flags of release 2.2, whose
   input is the sum's sign bit, one of the latest signals of the cycle. The
   fill takes 0.19 ns of it, leaving +0.160 ns with fill against the goal of
   +0.15 ns.
-- Release 2.2: the five correlators of a channel that receives a coherent
-  input wrap in the same slot, so the bench cannot see a fault in one
-  correlator's flag alone, or in one input of the OR of the five dump flags.
-- Release 2.2: the testbench's runs take 135 s at the partition and 132 s
-  at the top (the wrap run 30 s of it) against the 40 s that the design
-  files give; 2.1's already took 98 and 104 s. The gate-level runs of the
-  partition took 50 minutes of its sign-off run.
-- Release 2.2: the new flops take their clock from 36 new leaves (the
-  smallest inverter and a buffer on a branch of the 2.1 tree), since every
-  leaf of the dump clock carried the fanout limit of eight. The router moved
-  the wires of 53 other clock nets of the partition in the ECO stage.
+- The five correlators of a channel that receives a coherent input wrap in
+  the same slot, so the bench cannot see a fault in one correlator's flag
+  alone, or in one input of the OR of the five dump flags.
+- The testbench's runs take 165 s at the partition (P14) against the 40 s
+  that the design files give (the armed run about 18 s, the wrap run 30 s);
+  2.1's already took 98 s. The gate-level runs of the partition took 58
+  minutes of P14.
+- The wrap flags take their clock from 36 new leaves (the smallest inverter
+  and a buffer on a branch of the 2.1 tree), since every leaf of the dump
+  clock carried the fanout limit of eight. The router moved the wires of 50
+  other clock nets of the partition in the ECO stage (53 in P13).
+- The armed run aims each write from the epoch pin with a table of
+  latencies measured on the RTL, because the bench sees only the pins. The
+  bench cannot tell where a write landed; `make wrap-armed-offsets` and
+  its `-gates` form check it with a monitor beside the bench, on the RTL
+  and the final netlists. The run writes `CARRIER_FREQ` and `CODE_FREQ`
+  again with the values they hold, so it checks the start and not the slot
+  in which a new word takes effect.
+- The mends keep the revision byte at 0x02, so the host cannot tell a chip
+  with them from one of release 2.2.
 - In simulation from random start values, a channel whose `CHANNEL_RESET`
   bit starts at 1 gets no falling edge on its reset, so its flops on a
   closed gated clock keep their start values until the channel runs (the
@@ -279,7 +302,7 @@ would take CI past its half hour.
 - A `BEAM` written while a channel is stopped reaches its beam register one
   edge after the datapath clock restarts (design review G1). No used value
   changes, since a start comes later.
-- Mutants that no test from the specification reaches survive: in the partition, the register read stage's write enable, `SEC_CONFIG`'s base without its reset (the word's gate opens in reset and loads the write data, which is 0 then), start readiness inside the ten-cycle arming window, the BIST wait count (moves DONE by one cycle), the BIST second operation (same contents and timing on fault-free SRAMs), a secondary code fetched from SRAM while held in its register, and `code_run` inverted in the datapath clock gate's enable, whose effect the bench does not observe; at the top, the guard that blocks SRAM access while `BIST_EN` changes (BIST starts only with every channel in reset), `CODE_ADDR` without its reset (as `SEC_CONFIG` above) and the reset of a fetch flag (it only delays the first fetch). The bench is locked, so no test was added for them.
+- Mutants that no test from the specification reaches survive: in the partition, the register read stage's write enable, `SEC_CONFIG`'s base without its reset (the word's gate opens in reset and loads the write data, which is 0 then), start readiness inside the ten-cycle arming window, the BIST wait count (moves DONE by one cycle), the BIST second operation (same contents and timing on fault-free SRAMs), a secondary code fetched from SRAM while held in its register, and `code_run` inverted in the datapath clock gate's enable, whose effect the bench does not observe; at the top, the guard that blocks SRAM access while `BIST_EN` changes (BIST starts only with every channel in reset), `CODE_ADDR` without its reset (as `SEC_CONFIG` above), the reset of a fetch flag (it only delays the first fetch) and, from the armed mend (T13), the write stuck at 1 in the fetch clear's flag (`write && !enable`): the flag then follows `ENABLE` = 0, but it acts only while the datapath clock runs, which with `ENABLE` at 0 is the one cycle after a stop, and the queue that it clears there is cleared again by the write that arms the channel, so no pin shows it. The bench is locked, so no test was added for them.
 - The specification fixes neither the sample edge that releases
   `FE_RESET` nor the capture latency, so the FIFO drain test checks a range
   of sample counts rather than an exact one.
