@@ -5,9 +5,8 @@ import argparse
 import os
 import re
 import shlex
-import subprocess
-import sys
-import time
+
+from chip_sim import NOTE, Tally, run_bench, write_file_list
 
 BENCH = "tiller_trk_tb"
 MONITOR = "tiller_trk_armed_monitor"
@@ -15,26 +14,8 @@ MODES = ("memory", "LFSR, secondary from memory")
 WRITES = ("CARRIER_FREQ", "CODE_FREQ", "CODE_ADDR", "CONTROL BEAM")
 FIRST_OFFSET = -12
 OFFSETS = 14
-NOTE = re.compile(r"^\s*(\d+\.\d+) us  ")
 LANDED = re.compile(r"^armed monitor: case (\d+), mode (\d+), write (\d+), target (-?\d+), request at cycle (\d+), "
                     r"(?:strobe at cycle (\d+), landed (-?\d+)|no strobe near it)")
-
-
-class Tally:
-    def __init__(self):
-        self.passed = 0
-        self.failed = 0
-
-    def result(self, ok, message):
-        if ok:
-            self.passed += 1
-        else:
-            self.failed += 1
-        print(f"{'PASS' if ok else 'FAIL'} {message}", flush=True)
-
-    def finish(self):
-        print(f"{self.passed} passed, {self.failed} failed", flush=True)
-        sys.exit(0 if self.failed == 0 and self.passed > 0 else 1)
 
 
 TALLY = Tally()
@@ -70,71 +51,27 @@ def main():
         finish()
 
     # Write the file list
-    os.makedirs(args.work, exist_ok=True)
-    files = os.path.join(args.work, "files.f")
-    with open(files, "w", encoding="utf-8") as handle:
-        for folder in args.include:
-            handle.write(f"+incdir+{os.path.abspath(folder)}\n")
-        for path in args.model + args.source + args.bench + [args.monitor]:
-            handle.write(os.path.abspath(path) + "\n")
+    files = write_file_list(args.work, args.include, args.model + args.source + args.bench + [args.monitor])
     print(f"armed_offsets: {len(args.source)} design files, {len(args.model)} models, file list {files}", flush=True)
 
     # Run the bench with the monitor
-    log_path = os.path.join(args.work, "simulation.log")
-    command = shlex.split(args.simulate) + ["+test=armed"] + args.plusarg
-    print(f"armed_offsets: running {' '.join(command)}", flush=True)
-    errors = []
-    verdict = None
     landed = {}
-    simulated_us = 0.0
-    status = None
-    start = time.time()
-    try:
-        with open(log_path, "w", encoding="utf-8") as log:
-            process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-            for line in process.stdout:
-                log.write(line)
-                text = line.rstrip()
-                match = LANDED.match(text)
-                note = NOTE.match(text)
-                if match:
-                    mode, write, target = int(match.group(2)), int(match.group(3)), int(match.group(4))
-                    offset = int(match.group(7)) if match.group(7) is not None else None
-                    landed.setdefault((mode, write, target), []).append(offset)
-                    print(f"  case {match.group(1)}: {MODES[mode]} mode, {WRITES[write]} write, target "
-                          f"{offset_name(target)}, landed {offset_name(offset) if offset is not None else 'away from any strobe'}",
-                          flush=True)
-                elif note:
-                    simulated_us = float(note.group(1))
-                    if " case " not in f" {text} ":
-                        print(f"  {text}", flush=True)
-                elif text.startswith("ERROR:"):
-                    errors.append(text)
-                elif text in ("BENCH PASS", "BENCH FAIL"):
-                    verdict = text
-                    print(f"  {text}", flush=True)
-                if time.time() - start > args.time_limit:
-                    process.kill()
-                    print(f"armed_offsets: the run went past {args.time_limit} s", flush=True)
-                    break
-            status = process.wait()
-    except OSError as error:
-        result(False, f"simulation start: {error}")
-        finish()
-    elapsed = time.time() - start
 
-    # Judge the run
-    ran = status == 0 and verdict is not None
-    result(ran, f"run armed ended in {elapsed:.0f} s with exit status {status}, "
-           f"{simulated_us:.1f} us simulated (log {log_path})")
-    if not ran:
-        with open(log_path, encoding="utf-8", errors="replace") as log:
-            for line in log.readlines()[-5:]:
-                print(f"  | {line.rstrip()}", flush=True)
-        finish()
-    for error in errors:
-        result(False, f"bench: {error}")
-    result(verdict == "BENCH PASS" and not errors, f"bench: {verdict}")
+    def watch(text):
+        match = LANDED.match(text)
+        if match:
+            mode, write, target = int(match.group(2)), int(match.group(3)), int(match.group(4))
+            offset = int(match.group(7)) if match.group(7) is not None else None
+            landed.setdefault((mode, write, target), []).append(offset)
+            print(f"  case {match.group(1)}: {MODES[mode]} mode, {WRITES[write]} write, target "
+                  f"{offset_name(target)}, landed {offset_name(offset) if offset is not None else 'away from any strobe'}",
+                  flush=True)
+            return True
+        return bool(NOTE.match(text)) and " case " in f" {text} "
+
+    command = shlex.split(args.simulate) + ["+test=armed"] + args.plusarg
+    run_bench(TALLY, "armed_offsets", "armed", command, os.path.join(args.work, "simulation.log"), args.time_limit,
+              watch)
 
     # Match every planned write and offset with the offset that the monitor saw
     hits = 0

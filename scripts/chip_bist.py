@@ -5,32 +5,11 @@ import argparse
 import os
 import re
 import shlex
-import subprocess
-import sys
-import time
+
+from chip_sim import Tally, run_bench, write_file_list
 
 BENCH = "tiller_trk_tb"
-NOTE = re.compile(r"^\s*(\d+\.\d+) us  ")
 MODULE = re.compile(r"^\s*module\s+(\w+)", flags=re.M)
-
-
-class Tally:
-    def __init__(self):
-        self.passed = 0
-        self.failed = 0
-
-    def result(self, ok, message):
-        if ok:
-            self.passed += 1
-        else:
-            self.failed += 1
-        print(f"{'PASS' if ok else 'FAIL'} {message}", flush=True)
-
-    def finish(self):
-        print(f"{self.passed} passed, {self.failed} failed", flush=True)
-        sys.exit(0 if self.failed == 0 and self.passed > 0 else 1)
-
-
 TALLY = Tally()
 
 
@@ -70,65 +49,12 @@ def main():
            + (f" ({', '.join(twice)} more than once)" if twice else ""))
 
     # Write the file list
-    os.makedirs(args.work, exist_ok=True)
-    files = os.path.join(args.work, "files.f")
-    with open(files, "w", encoding="utf-8") as handle:
-        for folder in args.include:
-            handle.write(f"+incdir+{os.path.abspath(folder)}\n")
-        for path in args.model + args.netlist + args.bench:
-            handle.write(os.path.abspath(path) + "\n")
+    files = write_file_list(args.work, args.include, args.model + args.netlist + args.bench)
     print(f"chip_bist: {len(args.netlist)} netlists, {len(args.model)} models, file list {files}", flush=True)
 
     # Run the bench
-    log_path = os.path.join(args.work, "simulation.log")
     command = shlex.split(args.simulate) + [f"+test={args.run}"]
-    print(f"chip_bist: running {' '.join(command)}", flush=True)
-    errors = []
-    verdict = None
-    checks = None
-    simulated_us = 0.0
-    status = None
-    start = time.time()
-    try:
-        with open(log_path, "w", encoding="utf-8") as log:
-            process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-            for line in process.stdout:
-                log.write(line)
-                text = line.rstrip()
-                note = NOTE.match(text)
-                if note:
-                    simulated_us = float(note.group(1))
-                    print(f"  {text}", flush=True)
-                elif text.startswith("ERROR:"):
-                    errors.append(text)
-                elif text.startswith("checks"):
-                    checks = text
-                    print(f"  {text}", flush=True)
-                elif text in ("BENCH PASS", "BENCH FAIL"):
-                    verdict = text
-                    print(f"  {text}", flush=True)
-                if time.time() - start > args.time_limit:
-                    process.kill()
-                    print(f"chip_bist: the run went past {args.time_limit} s", flush=True)
-                    break
-            status = process.wait()
-    except OSError as error:
-        result(False, f"simulation start: {error}")
-        finish()
-    elapsed = time.time() - start
-
-    # Judge the run
-    ran = status == 0 and verdict is not None
-    result(ran, f"run {args.run} ended in {elapsed:.0f} s with exit status {status}, "
-           f"{simulated_us:.1f} us simulated (log {log_path})")
-    if not ran:
-        with open(log_path, encoding="utf-8", errors="replace") as log:
-            for line in log.readlines()[-5:]:
-                print(f"  | {line.rstrip()}", flush=True)
-        finish()
-    for error in errors:
-        result(False, f"bench: {error}")
-    result(verdict == "BENCH PASS" and not errors, f"bench: {verdict}, {checks or 'no check count'}")
+    run_bench(TALLY, "chip_bist", args.run, command, os.path.join(args.work, "simulation.log"), args.time_limit)
     finish()
 
 
