@@ -184,4 +184,24 @@ Continuous integration
 ----------------------
 
 The function lane now runs coverage and mutants of the partition's
-configuration too. CI_TIMES
+configuration too. ``.ci/run`` on a clean clone of 7defa2f with an empty
+build folder and an empty HOME passed all 30 steps in 39 min 12 s on this
+machine (15 cores), over the half hour that CI aims at. The function lane
+sets the time, 2,343 s, and the flow lane ends well before it (1,434 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function lane step
+     - Seconds
+   * - lock, design and bench, partition / top
+     - 217 / 238
+   * - coverage, partition / top
+     - 244 / 164
+   * - mutants, partition / top
+     - 869 / 611
+
+The two new steps take 1,113 s. Each of the six sign-off steps runs the
+bench, whose runs take about 170 s in all against the 40 s of the design
+files, and every mutant that survives a run's earlier tests runs the rest,
+so the mutants take most of the lane.
