@@ -95,10 +95,11 @@ then reads one word every second core cycle, so one sample per antenna is
 presented every core cycle. Starting at half full leaves the write side at
 least one word of margin and the read side four, through any phase of the
 sample clock. The FIFO tolerates a wander of the sample clock's phase of up
-to 13 ns either way from its phase when reading started. A write into a full FIFO sets ``FIFO_OVERFLOW`` and
-stops writing. A read from an empty FIFO sets ``FIFO_UNDERFLOW`` and stops
-reading, so the beam bus becomes not valid. Both bits are sticky. To restart
-the front end after either, set and clear ``FE_RESET``.
+to 13 ns either way from its phase when reading started. A write into a
+full FIFO sets ``FIFO_OVERFLOW`` and stops writing. A read from an empty FIFO
+sets ``FIFO_UNDERFLOW`` and stops reading, so the beam bus becomes not valid.
+Both bits are sticky. To restart the front end after either, set and clear
+``FE_RESET``.
 
 Channel processing
 ------------------
