@@ -135,8 +135,8 @@ is stopped too. A change while it runs takes effect at once, and a length
 below the present count is reached only after the count wraps (at ``2**14``
 for chips, ``2**8`` for ``j``). Chips from the SRAM are the exception: after a
 change of ``CODE_LENGTH`` in memory mode, or of ``SEC_CONFIG`` with the
-secondary code in the SRAM, they are undefined until the channel starts
-again.
+secondary code in the SRAM, made after the write that armed the channel, they
+are undefined until the channel is stopped and armed again.
 
 The beam sample that falls in a given slot is fixed by the pipeline and is
 the same for every channel. You cannot see it from the host, because the

@@ -462,11 +462,8 @@ is answered in cycle 6 like any other, with zero data, and sets ``REG_ERROR``.
 ``reg_we``, ``reg_addr`` and ``reg_wdata`` are read only in the cycle of
 ``reg_req``, and the next ``reg_req`` may come in the cycle after ``reg_ack``.
 
-Slots are numbered by the core cycle at whose end the channel adds them, so
-the last slot of an epoch is the cycle in which stage 4 is high, two cycles
-after ``epoch_strobe`` at the partition port. A write whose ``reg_req`` is at
-the port in cycle 0 changes the lengths and LFSR words from slot 3, and
-``CARRIER_FREQ`` and ``CODE_FREQ`` are first added in slot 4.
+The slot in which a write first acts is given in the Tiller-TRK interface,
+section Requests that meet.
 
 Memory BIST
 ~~~~~~~~~~~
