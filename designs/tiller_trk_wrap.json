@@ -74,18 +74,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=codes",
+      "+test=testmode",
+      "+test=errors",
+      "+test=frontend",
+      "+test=bist",
       "+test=secondary",
       "+test=fetch",
       "+test=spi",
-      "+test=errors",
+      "+test=codes",
       "+test=resets +verilator+rand+reset+2",
-      "+test=frontend",
-      "+test=bist",
-      "+test=testmode",
-      "+test=wrap",
-      "+test=armed"
+      "+test=workload",
+      "+test=armed",
+      "+test=wrap"
     ]
   },
   "spec": "doc/spec.rst",
