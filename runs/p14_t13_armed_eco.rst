@@ -205,3 +205,49 @@ The two new steps take 1,113 s. Each of the six sign-off steps runs the
 bench, whose runs take about 170 s in all against the 40 s of the design
 files, and every mutant that survives a run's earlier tests runs the rest,
 so the mutants take most of the lane.
+
+Continuous integration in lanes
+-------------------------------
+
+The function lane's steps use few cores apart from the mutants: the bench
+and coverage steps build with about two and run their runs one after
+another. Measured alone at ``-j 4``, coverage of the top took 170 s for
+284 s of CPU; the partition's bench at ``-j 6`` took 145 s for 246 s.
+The mutants are the opposite: the top's at ``-j 6`` took 889 s of wall
+time for 4,414 s of CPU, most of it in building each mutant.
+
+``.ci/run`` (c9ca220) therefore splits the function lane in two after
+``make wrap-sources``: a bench lane (lock, design and bench, then coverage,
+of both configurations, at ``-j 2``) beside a mutants lane with the cores
+that the flow lanes and the bench lane leave (9 of 15). The wrap
+configurations also list the bench runs from the short ones that catch
+most mutants (testmode, errors, frontend, bist) to the long ones (workload,
+armed, wrap). With that order the top's mutants at ``-j 6`` took 843 s for
+4,130 s of CPU, so the order saves little: the builds dominate.
+
+``.ci/run`` on a clean clone of c9ca220 with an empty build folder and an
+empty HOME passed all 30 steps in 28 min 29 s (13:02:38 to 13:31:07) on
+this machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Steps
+     - Seconds
+   * - bench
+     - lock, design and bench, partition / top; coverage, partition / top
+     - 201 / 211; 244 / 223
+   * - mutants
+     - partition / top
+     - 1,031 / 672
+   * - flow
+     - 2.1 levels, top ECO and its checks
+     - 1,380
+
+The mutants lane now sets the time, with about 90 s to spare against the
+half hour. A mutant's proof has about a minute, so a verdict can follow the
+machine's load: the top's mutant 24 (``top_address`` never reset) was a
+survivor in the run at ``-j 6`` beside the release build, and was proved
+equivalent, and replaced, in the quieter run after it and in this CI run,
+as in T13's sign-off.

@@ -318,11 +318,11 @@ would take CI past its half hour.
   TopMetal2. The top's DRC checks density over the whole die.
 - The hand-off of release 2.0 names its run `build` in both manifests. Since
   2.1, `make release` needs `RUN_NAME`, and the manifests name it.
-- CI (`.ci/run`) on a clean clone of 7defa2f with an empty HOME passed all
-  30 steps but took 39 min 12 s, over its half hour. The function lane sets
-  the time: coverage and mutants of both configurations take 1,888 s of
-  its 2,343 s, the partition's 1,113 s of them, since the bench's runs take
-  about 170 s (`runs/p14_t13_armed_eco.rst`).
+- CI (`.ci/run`) on a clean clone of c9ca220 with an empty HOME passed all
+  30 steps in 28 min 29 s, with about 90 s to spare against its half hour.
+  The mutants lane sets the time (1,703 s), and a mutant's proof, which has
+  about a minute, can end as a survivor on a loaded machine and as
+  equivalent on a quiet one (`runs/p14_t13_armed_eco.rst`).
 - A few small pass-and-fail counters repeat across the project's check
   scripts, which run on their own and share no module.
 - The project's own checks (flat timing, current density, strap joints,
