@@ -270,6 +270,16 @@ corner with 0.05 ns. Area is standard-cell area without fill.
      - 0
      - 0
      - 284,082
+   * - P14, T13
+     - both ECO levels
+     - 28855e6
+     - one unbroken make release from a clean clone, SIGNOFF PASS at both levels with the release bars, final DEFs equal to P14's and T13's
+     - +0.411 / +0.356
+     - 0
+     - +0.054 / +0.115
+     - 0
+     - 0
+     - 779,773 / 284,082
 
 The first mutant run of the top (M1) and the power, drop and current-density
 runs (W1) have their own records, as do the whole runs P4 and T3, and P5 and T4. The records are in
@@ -287,6 +297,6 @@ release 2.1, and P12 and T11 its release run. P13 and T12 are the wrap
 ECO of release 2.2 on those layouts and its release run
 (``runs/p13_t12_wrap_eco.rst``), and P14 and T13 the mends of the armed
 channel's start and of the ``spi_cs_n`` constraint on the same ECO level
-(``runs/p14_t13_armed_eco.rst``).
+and their release run (``runs/p14_t13_armed_eco.rst``).
 The ECO's runs judge the configuration
 ``tiller_trk_eco`` on the ECO's database, whose cell area is the top's.

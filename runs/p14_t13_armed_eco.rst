@@ -251,3 +251,30 @@ machine's load: the top's mutant 24 (``top_address`` never reset) was a
 survivor in the run at ``-j 6`` beside the release build, and was proved
 equivalent, and replaced, in the quieter run after it and in this CI run,
 as in T13's sign-off.
+
+Release run
+-----------
+
+``make release THREADS=4 SIGNOFF_JOBS=8 RUN_NAME=P14-T13`` ran unbroken in
+a clean clone of 28855e6 with an empty build folder, from 13:31 to 15:42 on
+this machine (15 cores). It rebuilt 2.1 to P12's and T11's final DEFs
+(``wrap-start-check``: OK), and both ECO stages wrote final DEFs byte for
+byte equal to those of P14 and T13 (baa7f96c6740... and e0ed77fb2add...).
+All 54 steps passed::
+
+   SIGNOFF PASS trk_partition_wrap: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS tiller_trk_wrap: 33 passed; not applicable: rebuilt
+   signoff: every step passed
+
+The partition (record, 17 of 17 against P13's rows): setup +0.411 ns, hold
++0.054 ns, shift +19.330 / +0.054 ns, 46.53 mW, drop 0.074%, mutants 93.3%
+(control 75%), coverage 100 / 100%, faults 8 of 8; gatesim 24 of 24 in
+2,531 s, mutants in 2,939 s. The top (record, 19 of 19 against T12's rows):
+setup +0.356 ns, hold +0.115 ns, shift +2.605 / +0.115 ns, 211.9 mW, drop
+0.559%, chip 0.799%, mutants 93.3% (control 90%), coverage 100 / 99.76%,
+DRC and LVS clean, faults 8 of 8. Every own check and fault target passed,
+among them flat timing, fill parasitics, current density, equivalence of
+both final netlists (EQUIVALENT), chip BIST, the four-state check (57), the
+armed offsets on the RTL and the final netlists, the power split, the
+hand-off with both manifests naming P14-T13, and the power reports (chip
+drop at 1.25 times 0.791% VDD, 0.760% VSS).

@@ -47,7 +47,10 @@ it.
 Both levels of this commit pass their whole sign-off with the release bars:
 the partition in run P14 (SIGNOFF PASS, 32 checks) and the top in run T13
 (SIGNOFF PASS, 33 checks), with every own check (`runs/p14_t13_armed_eco.rst`).
-A `make release` of this commit has not been run.
+`make release THREADS=4 SIGNOFF_JOBS=8 RUN_NAME=P14-T13` from a clean clone
+of 28855e6, whose layout, RTL and constraints this commit keeps, passed all
+54 steps and rebuilt both ECO DEFs byte for byte equal to those of P14 and
+T13.
 
 Release 2.2 itself, without the mends, is commit b40eb6e (runs P13 and T12,
 `runs/p13_t12_wrap_eco.rst`). `make release THREADS=4 SIGNOFF_JOBS=8
@@ -86,8 +89,8 @@ release 2.0 section (G1 to G9).
 ## Targets and results
 
 The ECO level against the targets that it moves: release 2.2 (P13, T12,
-and its release run) and this commit with the mends (P14, T13, both whole
-sign-off runs with the release bars, and the project's checks on the ECO
+and its release run) and this commit with the mends (P14, T13 and their
+release run, whole sign-off runs with the release bars, and the project's checks on the ECO
 layouts in `build/trk_partition_wrap` and `build/tiller_trk_wrap`). The
 table after it gives release 2.1 (P12, T11), whose other figures the ECO
 level keeps.
